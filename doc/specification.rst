@@ -1,0 +1,545 @@
+Kakinada-UPA specification
+==========================
+
+Kakinada-UPA measures the power of every minislot of a DOCSIS 3.1 OFDMA
+upstream channel in 2K mode. It takes 12-bit I/Q samples from the
+channelizer on the 115 MHz core clock, removes the cyclic prefix, applies
+the raised-cosine receive window, transforms each symbol with a 2048-point
+radix-2^3 pipeline FFT and accumulates, for every minislot and every modem,
+signal power, pilot power, pilot error power and a phase-slope sum over a
+frame. After each frame a tracker steps the ranging offset of every modem
+whose burst was found. A host reads the results over AHB-Lite on the 50 MHz
+fabric clock, which is asynchronous to the core clock.
+
+The block is one flat hardened macro in IHP SG13G2 with eight SRAMs. Ports,
+registers and result words are listed in the interface description
+(Kakinada-UPA interface). This document defines the behaviour and the
+arithmetic, which the Python reference model (``model/``) implements bit for
+bit.
+
+Parameters
+----------
+
+``FFT_WIDTH`` (W) in ``upa_pkg`` sets the internal transform word. It is 14,
+and any value from 13 to 16 gives the same throughput and latency. Widths and
+dropped bits that follow from W are given as formulas and in the table of
+sums below.
+
+Rounding and saturation
+-----------------------
+
+Every scaling in the block divides by a power of two and rounds half to even.
+For an integer x and n >= 0, ``rhe(x, n)`` is x / 2^n rounded to the nearest
+integer, with ties going to the even integer (for n = 0 it is x). Negative
+values round the same way, so ``rhe(-3, 1) = -2`` and ``rhe(-5, 1) = -2``.
+
+``sat(x, b)`` clamps x to the signed range of b bits, -2^(b-1) to
+2^(b-1) - 1. ``usat(x, b)`` clamps to 0 to 2^b - 1. Every transform result
+is saturated to W bits and every sum saturates at its width. Saturation of a
+transform word is reachable only by rounding at the most negative input and is
+specified so that the model and the RTL agree there too.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - frequency
+     - logic
+   * - core
+     - ``clk``
+     - 115 MHz (8.695 ns)
+     - sample path, memories, tracker, core registers
+   * - fabric
+     - ``hclk``
+     - 50 MHz (20 ns)
+     - AHB-Lite slave, interrupt status and enable
+   * - scan shift
+     - both ports
+     - 25 MHz (40 ns)
+     - every flop, in ``shift`` mode
+
+``rst_n`` resets the core. It is asserted asynchronously and released through
+a two-flop synchronizer on ``clk``. ``hresetn`` resets the fabric side. It is
+released in step with ``hclk`` as AMBA requires, so the AHB-Lite address-phase
+registers, ``ahb_hreadyout`` and ``ahb_hresp`` take it directly, and the rest
+of the fabric side takes a synchronized copy. In ``test_mode`` both
+synchronizers are bypassed.
+
+Sample slots
+------------
+
+The input register captures ``smp_i``, ``smp_q``, ``smp_valid``,
+``stb_symbol`` and ``stb_frame`` at every core clock edge. A cycle in which
+the input register holds ``smp_valid = 1`` is a slot. The strobes are read
+only in slots. The channelizer delivers 102.4 Msps, so 1024 of every 1150
+cycles are slots at the nominal rate, and any pattern of slots is accepted as
+long as the average stays at or below one per cycle. No sample that reaches
+the input register in a slot is ever dropped.
+
+Every register from the input register to the minislot write advances only in
+slots, so latency counts in accepted samples and is the same for every
+symbol. While ``rst_n`` is asserted, and until its release has been
+synchronized, no sample is accepted.
+
+Frames and symbols
+------------------
+
+A symbol is P prefix samples followed by 2048 samples of the FFT window. A
+frame is K symbols. The timing block marks the first sample of each symbol
+with ``stb_symbol`` and the first sample of each frame with both
+``stb_symbol`` and ``stb_frame``.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+The settings below are core registers. They are sampled in the slot that
+starts a frame and then travel with that frame's symbols as tags, so every
+unit switches at its own pipeline depth. Writing them while a frame is in
+progress affects only later frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - symbol
+     - range
+   * - cyclic prefix, samples
+     - P
+     - 96 to 640
+   * - roll-off, samples
+     - RP = 32 x ``ROLLOFF``
+     - 0 to 224 (``ROLLOFF`` 0 to 7), at most P
+   * - symbols per frame
+     - K
+     - 6 to 36
+   * - found threshold
+     - T
+     - 0 to 2^24 - 1, against the pilot power sum
+   * - ranging step
+     - S
+     - 0 to 255, in offset LSBs
+   * - deadband
+     - D
+     - 0 to 65535, against the phase-slope sum
+
+Frame timing
+~~~~~~~~~~~~
+
+The front end keeps its own count of samples and symbols from the frame
+strobe. A frame starts in a slot with ``stb_frame = 1`` when the front end
+is idle and ``ENABLE`` is set. The symbol boundaries that follow are counted
+from the settings, every P + 2048 slots, and the frame ends after its K-th
+symbol. The front end is then idle until the next accepted frame strobe, and
+the slots in between carry no symbol.
+
+The strobes are checked against the count and never move it:
+
+* A ``stb_symbol`` in a slot that is not a counted symbol start, or a counted
+  symbol start without ``stb_symbol``, sets ``SYMBOL_ERROR``.
+* A ``stb_frame`` while a frame is in progress sets ``FRAME_ERROR`` and is
+  otherwise ignored. The frame in progress completes with its K symbols, and
+  the next frame starts at the first frame strobe after it. A timing block
+  that has reacquired therefore costs exactly the frames that overlap, and no
+  frame is cut short, so every page that becomes live is released.
+* A frame strobe whose settings are out of range (P outside 96 to 640, RP
+  above P, K outside 6 to 36) starts no frame and sets ``SETTING_ERROR``.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+``ENABLE`` is read only at a frame strobe. Clearing it lets the frame in
+progress complete. The block keeps taking slots as empty input until that
+frame's results and interrupt are done, and then ``BUSY`` falls. Setting it
+again starts the next frame at the next frame strobe.
+
+A frame's last results need 2,112 more slots after its last sample (see
+Latency). Slots must keep arriving for them to appear; a stopped sample stream
+holds them.
+
+Front end
+---------
+
+For each symbol, samples 0 to P - 1 are the prefix and samples P to P + 2047
+are the FFT window, window sample n being symbol sample P + n. The front end
+passes one item to the transform in every slot: a window sample, or an empty
+input in every other slot (prefix, idle and gap slots). The first window
+sample carries the start-of-symbol bit.
+
+Receive window
+~~~~~~~~~~~~~~
+
+With roll-off RP > 0, the prefix samples P - RP + k (k = 0 to RP - 1) are
+written to the window buffer as they arrive, unweighted. When window sample
+n = 2048 - RP + k arrives, stored sample ``early`` (symbol sample P - RP + k)
+is read back and folded into it, ``late`` being the arriving sample::
+
+    y = rhe(1024 * late + r(k) * (early - late), 10)
+
+for I and Q separately, with r(k) the rising half of the raised cosine::
+
+    r(k) = round(1024 * (1 - cos(pi * (k + 0.5) / RP)) / 2)     k < RP / 2
+    r(k) = 1024 - r(RP - 1 - k)                                 k >= RP / 2
+
+The coefficients are integers from 0 to 1024, and the rounding of the first
+line is to the nearest integer (no value lies on a tie). Because y is a convex
+combination of two 12-bit samples it always fits 12 bits. Window samples
+below 2048 - RP pass unchanged (y = late). With RP = 0 no sample is stored or
+folded.
+
+Transform input
+~~~~~~~~~~~~~~~
+
+The transform word of a window sample is ``x = y * 2^(W - 13)`` for I and Q,
+so a full-scale sample leaves one bit of headroom in W bits.
+
+Transform
+---------
+
+The transform is a 2048-point decimation-in-frequency FFT in 11 radix-2
+stages, grouped as radix-2^3 (stages 1 to 3, 4 to 6 and 7 to 9) and radix-2^2
+(stages 10 and 11). It is built as a single-path delay feedback pipeline that
+takes one sample per slot, and its output is in bit-reversed order. Every
+operation below is on W-bit signed words, I and Q separately unless stated,
+and its result is ``sat(..., W)``.
+
+Index conventions
+~~~~~~~~~~~~~~~~~
+
+Stage s (1 to 11) has span L = 2048 / 2^s. Its input and output are
+sequences of 2048 words in symbol order, index i = 0 to 2047. ``bit(i, m)``
+is 1 where the bit of weight m is set in i.
+
+Butterfly
+~~~~~~~~~
+
+Within each block of 2L words, stage s pairs a = word p and b = word p + L
+(p < L) and produces::
+
+    word p     = rhe(a + b, 1)
+    word p + L = rhe(a - b, 1)
+
+so every stage scales by 1/2 and the whole transform by 1/2048.
+
+Rotations inside a group
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the butterflies of a stage, each output word i is multiplied by a
+factor that depends on its place in the group. For a radix-2^3 group whose
+first stage has span 4Q (Q = 256, 32 and 4 for the three groups):
+
+* after the first stage: by (-j)^(bit(i, 2Q) * bit(i, 4Q));
+* after the second stage: by W8^(bit(i, Q) * (bit(i, 4Q) + 2 * bit(i, 2Q)));
+* after the third stage: by the twiddle W2048^e with
+  e = (i mod Q) * (bit(i, 4Q) + 2 * bit(i, 2Q) + 4 * bit(i, Q)) * 8^g,
+  g = 0, 1, 2 for the three groups.
+
+In the radix-2^2 group, the output of stage 10 is multiplied by
+(-j)^(bit(i, 1) * bit(i, 2)) and stage 11 has no rotation.
+
+W8 = exp(-j pi / 4) and W2048 = exp(-j 2 pi / 2048). The trivial factors are
+computed exactly as follows, with ``(re, im)`` the word and
+``C8 = round(2^(W-1) / sqrt(2))`` (5793 at W = 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - factor
+     - real part
+     - imaginary part
+   * - 1
+     - re
+     - im
+   * - -j
+     - sat(im, W)
+     - sat(-re, W)
+   * - W8
+     - sat(rhe((re + im) * C8, W - 1), W)
+     - sat(rhe((im - re) * C8, W - 1), W)
+   * - W8^3
+     - sat(rhe((im - re) * C8, W - 1), W)
+     - sat(rhe(-(re + im) * C8, W - 1), W)
+
+Twiddle multiplier
+~~~~~~~~~~~~~~~~~~
+
+The twiddle W2048^e = c - j s, with c = cos(2 pi e / 2048) and
+s = sin(2 pi e / 2048), uses coefficients quantized to W + 1 bits. A table
+holds, for e = 0 to 256 (the first octant)::
+
+    tc(e) = round(2^(W-1) * cos(2 pi e / 2048))
+    ts(e) = round(2^(W-1) * sin(2 pi e / 2048))
+
+and every other exponent takes its coefficients from that table by symmetry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exponent e
+     - quantized cos
+     - quantized sin
+   * - 0 to 256
+     - tc(e)
+     - ts(e)
+   * - 257 to 511
+     - ts(512 - e)
+     - tc(512 - e)
+   * - 512 to 767
+     - -ts(e - 512)
+     - tc(e - 512)
+   * - 768 to 1023
+     - -tc(1024 - e)
+     - ts(1024 - e)
+   * - 1024 to 2047
+     - -(value at e - 1024)
+     - -(value at e - 1024)
+
+The product of word (re, im) with the twiddle is::
+
+    re' = sat(rhe(re * C + im * S, W - 1), W)
+    im' = sat(rhe(im * C - re * S, W - 1), W)
+
+where C and S are the quantized cos and sin. Each part is one sum of two
+products rounded once. Exponents reach 1,785 after stage 3, 8 x 217 after
+stage 6 and 64 x 21 after stage 9, and e = 0 multiplies by (2^(W-1), 0), so
+it returns the word unchanged.
+
+Output order
+~~~~~~~~~~~~
+
+The transform emits the 2048 words of a symbol in 2048 consecutive slots.
+Word i is bin k = bitrev11(i). Bin k is subcarrier k, and bins 1024 to 2047
+are the negative frequencies, so the signed index is k_s = k - 2048 for
+k >= 1024 and k otherwise.
+
+Delay lines
+~~~~~~~~~~~
+
+Stage s delays by L slots. Delays of 1024, 512, 256 and 128 are SRAMs and
+the others are flops. Every delay line advances in every slot, prefix and
+idle slots included, so it stays an exact delay of its length. Each stage
+restarts its phase count on the start-of-symbol bit and counts only that
+symbol's 2048 words. In other slots a stage only emits what its delay line
+still holds. Each symbol therefore leaves every stage as 2048 consecutive
+slots, whatever the prefix.
+
+Subcarrier stage
+----------------
+
+Minislots
+~~~~~~~~~
+
+Minislot m (0 to 255) is bins 8m to 8m + 7, and bin k is its subcarrier
+``k mod 8``. The minislot's word in the bank of its bin's bit 10 gives the
+allocation flag, the owning modem (0 to 63) and an 8-bit pilot mask. A bin is
+a pilot if its minislot is allocated and the mask bit of its subcarrier is
+set. Pilots have the same positions in every symbol of the frame.
+
+Powers
+~~~~~~
+
+For a bin (re, im), with drop DP = 2W - 24::
+
+    signal term = rhe(re^2 + im^2, DP)
+    pilot term  = signal term if the bin is a pilot, else 0
+
+Pilot derotation
+~~~~~~~~~~~~~~~~
+
+A pilot is derotated by its owner's ranging offset o, a 12-bit signed value
+in 1/16 sample. The phase index and the derotated imaginary part are::
+
+    phi  = floor(k_s * o / 16) mod 2048
+    dim  = sat(rhe(re * SIN(phi) + im * COS(phi), W - 1), W)
+
+with COS and SIN the quantized cos and sin of exponent phi from the twiddle
+table. This multiplies the pilot by exp(+j 2 pi phi / 2048), which removes
+the phase ramp of a timing offset of o / 16 samples. The pilot is assumed to
+be sent on the positive real axis, so dim is its quadrature error. With
+ED = 2W - 20 and SD = W - 10::
+
+    error term = rhe(dim^2, ED)
+    slope term = rhe(dim, SD) if k_s >= 0, else rhe(-dim, SD)
+
+A remaining timing delay turns pilots above DC negative and pilots below DC
+positive, so a negative slope sum calls for a larger offset.
+
+Minislot accumulator
+--------------------
+
+Each bank is a 256x64 single-port SRAM holding 128 minislots on two pages.
+Bank b holds the minislots with bit 7 of m equal to b, at address
+``{page, m[6:0]}``.
+
+.. list-table:: Bank word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+   * - 63
+     - allocation flag
+     - host
+   * - 62:57
+     - owner
+     - host
+   * - 56:49
+     - pilot mask, bit n for subcarrier n
+     - host
+   * - 48:24
+     - signal power sum, 25 bits unsigned
+     - datapath
+   * - 23:0
+     - pilot power sum, 24 bits unsigned
+     - datapath
+
+For each bin, the word is read, the terms are added with saturation, and the
+word is written back with the host fields unchanged. In symbol 0 of a frame,
+the first bin of each minislot (subcarrier 0, the earliest in bit-reversed
+order) replaces both sums with its terms instead of adding. Every minislot is
+accumulated, allocated or not, so a page never needs clearing. Pilot sums of
+unallocated minislots stay 0.
+
+Bins alternate between the banks, and a minislot recurs only every 256 bins,
+so a bank word is never read again before its previous write.
+
+Modem accumulator
+-----------------
+
+The modem table is a 512x32 two-port SRAM addressed by
+``{page, modem[5:0], field[1:0]}``.
+
+.. list-table:: Modem table fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - 0
+     - 31:16
+     - pilot error power sum, 16 bits unsigned
+   * - 0
+     - 15:0
+     - phase-slope sum, 16 bits signed
+   * - 1
+     - 31
+     - pilots seen in the frame
+   * - 1
+     - 30
+     - burst found
+   * - 1
+     - 29:28
+     - step taken: 0 none, 1 offset increased, 2 offset decreased
+   * - 1
+     - 11:0
+     - ranging offset after the step, signed
+   * - 2, 3
+     - all
+     - spare, never written
+
+Each pilot adds its error and slope terms to its owner's field 0, both sums
+saturating. A modem's first pilot in a frame replaces the sums instead of
+adding. Field 0 is void when the pilots-seen bit of field 1 is clear, since it
+then still holds an older frame's sums. Pilots of one modem can follow each
+other in consecutive slots (every subcarrier-0 pilot is among the first 256
+bins) and in orders such as A, B, A, so every pilot's update must see the
+sums of all earlier pilots of the frame.
+
+Tracker
+-------
+
+A modem's burst is found when one of the minislots that it owns ends the
+frame with a pilot power sum of at least T. The decision is made at each
+minislot's last write of the frame.
+
+After the frame's last bin, the tracker passes over the 64 modems in order.
+For each modem with pilots seen and a found burst, with slope sum F and offset
+o::
+
+    F < -D : o = min(o + S, 2047)
+    F >  D : o = max(o - S, -2048)
+    else   : o unchanged
+
+A modem without pilots or without a found burst keeps its offset. Field 1 is
+written for every modem, with the step taken and the offset after it. The
+new offsets apply from the next frame.
+
+The transform delivers no bin for at least P + 1 >= 97 slots after a
+symbol's last bin, and the pass must end inside that gap, so the depth from
+the rotator to the modem write is kept under 20 slots.
+
+Ranging seeds
+~~~~~~~~~~~~~
+
+A host write of a modem's seed sets its offset. A seed written during a
+tracker pass waits until the pass ends, so the pass never overwrites it. A
+seed applies from the modem's next pilot. Seeds are meant for modems that own
+no minislot in the live frame; for a modem that does, the pilots of that
+frame may use either offset.
+
+Pages
+-----
+
+Frames alternate between page 0 and page 1, starting with page 0 after a
+core reset. A page is live from the first bank read of its frame until its
+tracker pass has ended. The frame-done interrupt is raised then. Only the
+other page may be accessed by the host: an access to the live page gets an
+ERROR response.
+
+Latency
+-------
+
+Latency is counted in slots, from the slot in which a symbol's last window
+sample is in the input register to the slot of that symbol's last minislot
+write, and is the same for every symbol. An ideal single-path delay feedback
+FFT emits the last bin 2047 slots after its last input, which leaves 65 slots
+of the 2,112 allowed for registers.
+
+.. list-table:: Latency shares
+   :header-rows: 1
+
+   * - unit
+     - slots
+   * - input register and front end
+     - (from the RTL)
+   * - transform stages and rotations
+     - (from the RTL)
+   * - twiddle multipliers
+     - (from the RTL)
+   * - transform drain
+     - 2047
+   * - subcarrier stage and minislot write
+     - (from the RTL)
+   * - total
+     - at most 2,112
+
+The core measures each symbol's latency and reports the smallest and the
+largest in ``LATENCY``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core side
+     - fabric side
+   * - ``rst_n`` alone
+     - pipeline emptied, frame in progress lost, page state cleared (next
+       frame uses page 0), offsets 0, core registers at reset values,
+       ``ENABLE`` clear
+     - both crossing FIFOs cleared; accesses that need the core get ERROR
+       until the core is out of reset; interrupt status and enable kept
+   * - ``hresetn`` alone
+     - frames continue; both crossing FIFOs cleared; frame-done events in the
+       meantime are not reported
+     - slave, interrupt status and enable at reset values
+   * - both
+     - as above
+     - as above
+
+No reset raises an interrupt. Memory contents survive both resets.
