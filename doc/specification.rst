@@ -138,15 +138,19 @@ the slots in between carry no symbol.
 
 The strobes are checked against the count and never move it:
 
-* A ``stb_symbol`` in a slot that is not a counted symbol start, or a counted
-  symbol start without ``stb_symbol``, sets ``SYMBOL_ERROR``.
+* From the slot that starts a frame to the frame's last sample, a
+  ``stb_symbol`` in a slot that is not a counted symbol start, or a counted
+  symbol start without ``stb_symbol``, sets ``SYMBOL_ERROR``. Symbol strobes
+  between frames are not checked, because the timing block keeps sending them
+  while the block is disabled.
 * A ``stb_frame`` while a frame is in progress sets ``FRAME_ERROR`` and is
   otherwise ignored. The frame in progress completes with its K symbols, and
   the next frame starts at the first frame strobe after it. A timing block
   that has reacquired therefore costs exactly the frames that overlap, and no
   frame is cut short, so every page that becomes live is released.
-* A frame strobe whose settings are out of range (P outside 96 to 640, RP
-  above P, K outside 6 to 36) starts no frame and sets ``SETTING_ERROR``.
+* A frame strobe with ``ENABLE`` set and settings out of range (P outside 96
+  to 640, RP above P, K outside 6 to 36) starts no frame and sets
+  ``SETTING_ERROR``. With ``ENABLE`` clear the settings are not read.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
