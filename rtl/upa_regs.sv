@@ -249,13 +249,15 @@ module upa_regs
       latency_seen <= 1'b0;
     end else begin
       latency_count <= last_sample ? '0 : latency_next;
+      // symbol_done comes one cycle after its slot left the input register,
+      // so the count held now is the latency and this cycle's slot is not part of it
       if (symbol_done) begin
         latency_seen <= 1'b1;
-        if (!latency_seen || latency_next < latency_smallest) begin
-          latency_smallest <= latency_next;
+        if (!latency_seen || latency_count < latency_smallest) begin
+          latency_smallest <= latency_count;
         end
-        if (latency_next > latency_largest) begin
-          latency_largest <= latency_next;
+        if (latency_count > latency_largest) begin
+          latency_largest <= latency_count;
         end
       end
     end
