@@ -1,0 +1,319 @@
+Kakinada-UPA verification
+=========================
+
+The top-level testbench ``upa_tb`` (``tb/upa_tb.sv``) plays the channelizer,
+the timing block and the host around one instance of ``upa``. It drives
+samples and strobes on ``clk``, reads and writes the block over AHB-Lite on
+``hclk``, and compares every word that it reads with the value that the
+reference model (``model/upa_model.py``) computed for the same stimulus. It
+was written from the specification and the interface description
+(Kakinada-UPA specification, Kakinada-UPA interface), not from the RTL.
+
+Each run reads one case file, ``tests/cases/NAME.txt``, selected with
+``+test=NAME``. The cases are written by ``tests/gen_cases.py`` (``make
+cases``), which runs the reference model on the samples of every frame and
+records the expected bank words, modem table words and offsets. A case file
+is never edited by hand.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - function
+   * - clocks
+     - ``clk`` at ``+period_ns`` (8.695 ns, split into 4.347 and 4.348 ns so
+       that the period is exact), ``hclk`` at 20 ns, started 3.1 ns late so
+       that the two edges drift against each other
+   * - resets
+     - ``rst_n`` and ``hresetn`` low from time 0. ``rst_n`` is released on a
+       ``clk`` edge and ``hresetn`` on an ``hclk`` edge, with the first
+       transfer already on the bus in that cycle
+   * - sample driver
+     - one slot decision per ``clk`` cycle from the slot pattern, a sample and
+       the strobes of the case in every slot, other values outside slots
+   * - host
+     - executes the host records of the case in order, on the falling edge of
+       ``hclk``
+   * - AHB-Lite master
+     - ``upa_tb_ahb_master`` (``tb/upa_tb_ahb_master.sv``), single 32-bit
+       transfers, the next address phase overlapping the current data phase
+   * - checker
+     - takes the responses in order and checks each against its record
+   * - interrupt counter
+     - counts rising edges of ``irq``. Every rise must be taken by an
+       ``irq`` record
+   * - watchdog
+     - ends the run with ``BENCH FAIL`` at the time that the case gives
+
+``test_mode`` and ``scan_en`` are held at 0. The testbench overrides no
+parameter, reaches into no instance of the design and writes no file.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints
+``BENCH FAIL`` with the time, the line of the case file and the address, and
+the run ends with ``BENCH FAIL`` and the number of failures. Twenty failures
+stop a run early.
+
+Samples and slots
+-----------------
+
+The driver counts the slots that it drives from 0. In every slot it takes
+one step of the Xorshift32 generator (seeded from the case) and drives I and
+Q from bits 31:20 and 19:8 of the new state, as ``model/stimulus.py`` does. A
+case can switch to a constant (DC) sample from a given slot on, and the
+generator still steps. Outside slots the sample lines toggle and, in the
+irregular run, both strobes are held high, so that a design that reads them
+outside slots fails.
+
+Slots follow a pattern that a case can change at any slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - slots
+   * - nominal
+     - an accumulator gains 1024 every cycle and, when it reaches 1150, the
+       cycle is a slot and 1150 is subtracted (102.4 Msps at 115 MHz)
+   * - fixed
+     - a repeating string of 0 and 1, one character a cycle (``1`` is valid
+       every cycle, ``1101`` leaves a gap at cycle 2, ``111111110`` is the
+       review case of eight slots and one gap)
+   * - gap
+     - a given number of empty cycles before a given slot
+
+The driver starts 4 cycles after ``rst_n`` is released. It can be held before
+a given slot until the host releases it, which keeps a frame strobe behind the
+register writes that must precede it without depending on the speed of the
+host. Stalling only adds empty cycles, so the expected results do not
+change. The workload holds the driver only before its first frame.
+
+Strobes come from the frame schedule of the case: ``stb_symbol`` at every
+symbol start and ``stb_frame`` with the first. A run that tests the strobe
+rules removes, adds or moves single strobes.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - result words
+     - After each frame interrupt the host reads the frame's page while the
+       next frame runs: both halves of every bank word (lower half first) and
+       fields 0 and 1 of every modem. Each read must equal the model bit for
+       bit. Field 0 of a modem whose pilots-seen bit is clear is read but not
+       compared. Most runs also read every ``OFFSET`` register.
+   * - interrupt
+     - ``IRQ_STATUS`` must show ``FRAME_DONE``, the expected ``DONE_PAGE``
+       and no ``OVERRUN``. After the write-1-to-clear ``irq`` must be low, and
+       ``FRAME_COUNT`` must be the number of frames since the core reset. At
+       the end of a run, and wherever a case says so, ``irq`` must be low and
+       every rise must have been taken.
+   * - responses
+     - Each transfer expects OKAY, ERROR, either, OKAY until the first ERROR
+       and ERROR after it, or the reverse. IDLE and BUSY transfers must be
+       answered OKAY with no wait state.
+   * - live page
+     - Reads and writes of a page between its first bank read and the end of
+       its tracker pass must get ERROR, and a refused write must not change
+       the results.
+   * - latency
+     - The two fields of ``LATENCY`` must be equal, nonzero and at most 2,112.
+   * - slot count
+     - With the driver paused, ``SLOT_COUNT`` must equal the slots driven
+       since the core came out of reset. After a core reset in mid-traffic the
+       slot in the cycle where the release leaves the synchronizer may be
+       counted or not.
+   * - status
+     - ``STATUS`` error bits must be clear at the end of every run and where a
+       case expects them set. ``BUSY`` and ``LIVE`` are checked where they
+       cannot be changing.
+
+Runs
+----
+
+Frames have K = 6 wherever the item allows it, so that each run is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - four back-to-back frames, P 96, RP 64, nominal slots, full random map
+       on both pages, random seeds for all modems
+     - every page read in full during the next frame and finished before that
+       page becomes live again, the figures
+     - throughput, no drop, latency, power activity, R11
+   * - ``limits``
+     - P 640 with RP 224, then P 96 with RP 0, then P 96 with RP 96,
+       back to back
+     - every page in full, the offsets
+     - R1, prefix change between frames (R10)
+   * - ``pilots``
+     - subcarrier-0 pilots of one modem in consecutive slots, orders A B A and
+       A B A C, a modem that leaves the map, three frames
+     - live-page ERROR for bank and table reads and a map write, reads of the
+       idle page's bank and table words and map writes to both pages across
+       the end of a frame and its page flip, the held upper half dropped by a
+       write, by the page becoming live and by a read of another page
+     - R3, R4, R5, R6, S1, S2, S4, Kakinada-UPA interface (Where requests
+       meet, Result pages)
+   * - ``saturation``
+     - one frame of K 36 with DC at I 2047, Q -2048 and valid every cycle,
+       then a frame of K 6 with random samples
+     - signal, pilot and error sums at their limits, the K 36 to 6 change
+     - R15, R10
+   * - ``core_reset``
+     - ``rst_n`` alone, once after one frame and once after two, each in the
+       middle of a frame with transfers in flight and a posted write
+     - ERROR for a core access in the first ``hclk`` cycle after release, no
+       interrupt, reset values, interrupt status and enable kept, slot count,
+       later frames exact from page 0
+     - R8, S5, Kakinada-UPA specification (Resets), Kakinada-UPA interface
+       (Where requests meet)
+   * - ``fabric_reset``
+     - ``hresetn`` alone, after one frame and after two, mid-frame with a
+       memory write and reads in flight
+     - a fabric read taken in the first cycle after release, ERROR for a
+       core access and for the upper half held before the reset, interrupt
+       status and enable at reset values, no interrupt, no replayed write,
+       frames continue
+     - R7, R8, S2, S5
+   * - ``enable``
+     - ``ENABLE`` cleared 1,000 slots after a frame's last sample and again in
+       the middle of a frame, a frame strobe while disabled, K and prefix
+       changes between back-to-back frames, a seed during a frame for a modem
+       that owns no minislot
+     - frames complete, ignored strobes start nothing, ``BUSY`` falls after
+       the interrupt, the seed in field 1 and in the next frame's pilots
+     - R9, R10
+   * - ``strobes``
+     - a missing and an extra symbol strobe, a frame strobe 100 slots before
+       a frame ends, strobes with P 95, P 641, K 5, K 37 and RP above P, bus
+       errors, unused register bits, a frame left uncleared, ``IRQ_ENABLE``
+       clear
+     - ``SYMBOL_ERROR``, ``FRAME_ERROR``, ``SETTING_ERROR`` and their clearing,
+       the frame rule, ERROR for other sizes, unaligned and unmapped addresses
+       and writes to lower halves and the modem table, ``OVERRUN``, ``irq``
+       only while enabled
+     - S6, Kakinada-UPA specification (Frame timing), Kakinada-UPA interface
+       (AHB-Lite transfers, Register map, Interrupt)
+   * - ``irregular``
+     - valid every cycle, eight slots and a gap, ``1101``, gaps of 1, 2 and
+       300 cycles inside frames, 4,000 idle cycles before a frame's last
+       results, strobes high outside slots
+     - every page in full, the slot count
+     - R2, S3
+
+A strobe that starts no frame (``ENABLE`` clear or settings out of range) is
+driven as ``stb_frame`` alone, because the specification counts a
+``stb_symbol`` outside a frame as a symbol error.
+
+Figures
+-------
+
+The workload run prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+   * - ``sustained_msps``
+     - slots from the first frame strobe to the end of the last frame, less
+       the dropped samples, divided by the time between the two in
+       microseconds
+   * - ``dropped_samples``
+     - slots driven minus ``SLOT_COUNT``, read with the driver paused
+   * - ``latency_samples``
+     - the largest latency in ``LATENCY``
+   * - ``page_read_us``
+     - the longest time to read one result page (512 bank halves and 128
+       modem words) from the interrupt on
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - the window of the first figure, for the power analysis
+
+Case files
+----------
+
+A case file holds one record a line. The first line names the generator,
+lines beginning with ``#`` are ignored, numbers of addresses and data are
+hexadecimal and all others decimal. Driver records may come in any order.
+Host records run in file order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``seed X``
+     - generator seed
+   * - ``watchdog US``
+     - run time limit in microseconds
+   * - ``stop N``
+     - no slot from N on
+   * - ``window A B``
+     - slots of the throughput window
+   * - ``junk 1``
+     - strobes high outside slots
+   * - ``src N KIND I Q``
+     - from slot N, generator samples (0) or the constant I, Q (1)
+   * - ``pat N TEXT``
+     - from slot N, ``n`` for nominal or a fixed pattern
+   * - ``gap N CYCLES``
+     - empty cycles before slot N
+   * - ``hold N``
+     - hold the driver before slot N until released
+   * - ``s N BITS``
+     - strobes in slot N, 1 for ``stb_symbol``, 2 for ``stb_frame``
+   * - ``w A D E``
+     - write D to A, response E (``o``, ``e``, ``x``, ``oe``, ``eo``)
+   * - ``r A D M E``
+     - read A, compare with D under mask M when the response is OKAY
+   * - ``wz A D SIZE E``, ``rz A SIZE E``
+     - the same with another ``ahb_hsize``
+   * - ``t TRANS``
+     - an IDLE (0) or BUSY (1) transfer, which must get a zero-wait OKAY
+   * - ``sync``
+     - wait for every response
+   * - ``slot N``
+     - wait until N slots have been driven
+   * - ``deadline N``
+     - fail if slot N has been driven before the earlier records completed
+   * - ``release N``
+     - let the driver pass the hold at slot N
+   * - ``loop_slot N``, ``end``
+     - repeat the records between until N slots have been driven
+   * - ``poll A M V``
+     - read A until the value under mask M is V
+   * - ``irq P C S K``
+     - wait for ``irq``, expect status S with ``DONE_PAGE`` P, write K to
+       clear, expect ``FRAME_COUNT`` C
+   * - ``noirq``
+     - ``irq`` low and every rise taken
+   * - ``hreset N``, ``creset N``
+     - assert ``hresetn`` for N ``hclk`` cycles or ``rst_n`` for N ``clk``
+       cycles, asynchronously, and release on a clock edge. The next record
+       starts in the first ``hclk`` cycle after the release.
+   * - ``slotcount``, ``latency``, ``figures``
+     - the slot count, latency and figure checks above
+   * - ``timer_start``, ``timer_stop``
+     - time a page read
+   * - ``phase TEXT``
+     - print a progress line
+
+Limits of the checks
+--------------------
+
+The phase-slope sum is not driven to saturation, because a DC input gives
+energy to bin 0 only. A seed written during a tracker pass is not tested,
+because its outcome in field 1 depends on timing. The first slot after a
+core reset release is allowed to be counted or not, as noted above.
