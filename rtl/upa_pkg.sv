@@ -1,7 +1,7 @@
 package upa_pkg;
 
   // transform word, 13 to 16
-  localparam int FFT_WIDTH = 14;
+  localparam int FFT_WIDTH = 13;
 
   localparam int SAMPLE_WIDTH = 12;
   localparam int FFT_POINTS = 2048;

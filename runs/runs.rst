@@ -1,0 +1,36 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, width 14
+     - 26bf27f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,053,352
+     - first_synthesis.rst
+   * - synthesis, width 13
+     - 26bf27f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 973,226
+     - first_synthesis.rst
