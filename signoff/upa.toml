@@ -9,12 +9,10 @@ gds = "build/flow/results/ihp-sg13g2/upa/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/upa.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/upa.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

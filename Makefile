@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/upa.toml
+
+.PHONY: all tables cases generated model-test bench function early ci signoff clean
+
+all: ci
+
+# generated RTL tables and bench cases
+tables:
+	$(PYTHON) scripts/gen_tables.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# generated files must match their generators
+generated: tables cases
+	git diff --exit-code -- rtl/upa_twiddle_table.sv rtl/upa_window_table.sv tests/cases
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: ci-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+ci: generated model-test function early
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/flow build/signoff

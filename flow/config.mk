@@ -1,0 +1,93 @@
+export DESIGN_NAME = upa
+export DESIGN_NICKNAME = upa
+export PLATFORM = ihp-sg13g2
+
+UPA_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+UPA_FLOW := $(UPA_ROOT)/flow
+
+# repeatable runs
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# sources, package first
+UPA_RTL ?= $(UPA_ROOT)/rtl/upa_pkg.sv $(filter-out %/upa_pkg.sv,$(sort $(wildcard $(UPA_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(UPA_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(UPA_ROOT)/constraints/upa.sdc
+export UPA_SDC = $(SDC_FILE)
+
+# kit SRAMs, all eight instances use these five
+UPA_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+UPA_SRAMS = \
+  RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/gds/$(sram).gds)
+
+# corners: setup at slow, hold at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# units stay separate modules, so that the slot enable registers cloned per unit are not
+# merged into one net across the die, and so that paths can be reported per transform stage
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# the area script maps for delay on this kit; the default one misses the period
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+# the twiddle and window tables and the flop delay lines look like memories to Yosys but are
+# meant as logic and flops; the largest, the window table, has 9,216 bits
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(UPA_FLOW)/core_area.tcl
+export POST_FLOORPLAN_TCL = $(UPA_FLOW)/scan_replace.tcl
+export UPA_UTILIZATION = 54
+export UPA_ASPECT = 1.6
+export UPA_CORE_MARGIN = 20.16
+export MAKE_TRACKS = $(UPA_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(UPA_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# macros
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(UPA_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(UPA_FLOW)/tapcell.tcl
+
+# power grid
+export PDN_TCL = $(UPA_FLOW)/pdn.tcl
+
+# pins by side, as glob patterns of port names
+export PRE_IO_PLACEMENT_TCL = $(UPA_FLOW)/pins.tcl
+export UPA_PINS_WEST = smp_* stb_* rst_n clk
+export UPA_PINS_SOUTH = ahb_* hclk hresetn irq
+export UPA_PINS_NORTH = test_mode scan_en scan_in_* scan_out_*
+export UPA_PINS_EAST =
+export UPA_PINS_NEAR_NORTH = smp_* stb_* rst_n
+export UPA_PINS_MIDDLE = clk
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(UPA_FLOW)/global_connect.tcl
+export POST_RESIZE_TCL = $(UPA_FLOW)/global_connect.tcl
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UPA_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(UPA_FLOW)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

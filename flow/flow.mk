@@ -1,0 +1,44 @@
+UPA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK ?= $(UPA_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/upa/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(UPA_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+
+.PHONY: synth floorplan place cts route final ci-place check-floorplan
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# through global placement, then the constraints, macros and supplies in each mode
+ci-place:
+	$(ORFS) 3_3_place_gp
+	for mode in flow func shift; do \
+	  UPA_CI_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place_$$mode || exit 1; \
+	  grep -q "^ci-place: pass" $(FLOW_LOGS)/ci_place_$$mode.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(UPA_ROOT)/flow/flow.mk check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_CONFIG ?= $(UPA_ROOT)/flow/config.mk
+
+check-floorplan:
+	openroad -python -no_splash -exit $(UPA_ROOT)/scripts/check_floorplan.py \
+	  --config $(FLOW_CONFIG) --odb $(PLACED_ODB)

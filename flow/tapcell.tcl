@@ -1,0 +1,3 @@
+# the kit has no tap or end cells; rows are cut around each macro and its halo
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
