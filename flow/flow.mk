@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(UPA_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan
+.PHONY: synth floorplan place cts route final ci-place check-floorplan picture
 
 synth:
 	$(ORFS) synth
@@ -42,3 +42,10 @@ FLOW_CONFIG ?= $(UPA_ROOT)/flow/config.mk
 check-floorplan:
 	openroad -python -no_splash -exit $(UPA_ROOT)/scripts/check_floorplan.py \
 	  --config $(FLOW_CONFIG) --odb $(PLACED_ODB)
+
+# layout picture of a stage's database, for the run records
+PICTURE_STAGE ?= 3_place
+picture:
+	mkdir -p $(FLOW_WORK)/pictures
+	openroad -python -no_splash -exit $(UPA_ROOT)/flow/picture.py \
+	  $(FLOW_RESULTS)/$(PICTURE_STAGE).odb $(FLOW_WORK)/pictures/$(PICTURE_STAGE).png

@@ -34,3 +34,13 @@ Runs
      -
      - 973,226
      - first_synthesis.rst
+   * - first placement, width 13
+     - b3531fe
+     - detailed placement
+     - 0.00 (worst slack +0.57)
+     - 0.00
+     - -0.75 (ideal clocks)
+     -
+     -
+     - 1,152,817
+     - first_placement.rst
