@@ -20,10 +20,49 @@ bit.
 Parameters
 ----------
 
-``FFT_WIDTH`` (W) in ``upa_pkg`` sets the internal transform word. It is 14,
-and any value from 13 to 16 gives the same throughput and latency. Widths and
-dropped bits that follow from W are given as formulas and in the table of
-sums below.
+``FFT_WIDTH`` (W) in ``upa_pkg`` sets the internal transform word. Any value
+from 13 to 16 gives the same throughput and latency. It is 13, the allowed
+value whose synthesized cell count came nearest the planned 33,000 (73,468
+cells at 13 against 80,259 at 14). The tables in ``rtl/`` are generated for
+the value in the package (``make tables``).
+
+.. list-table:: Widths and dropped bits
+   :header-rows: 1
+
+   * - W
+     - power terms, DP = 2W - 24
+     - error term, ED = 2W - 20
+     - slope term, SD = W - 10
+     - C8
+   * - 13
+     - 2
+     - 6
+     - 3
+     - 2896
+   * - 14
+     - 4
+     - 8
+     - 4
+     - 5793
+   * - 15
+     - 6
+     - 10
+     - 5
+     - 11585
+   * - 16
+     - 8
+     - 12
+     - 6
+     - 23170
+
+The sums are 25 bits (signal), 24 bits (pilot), 16 bits unsigned (error) and
+16 bits signed (slope) at every W. Because the input is scaled by
+2^(W - 13) and the power drop grows by two bits a step, a bin of amplitude A
+input LSB on I and on Q gives a power term of A^2 / 2 at any W. A K = 36
+frame therefore saturates a minislot's signal sum once its bins carry a term
+total above 932,067 per symbol, which a DC input of 1,366 LSB on I and Q
+reaches in minislot 0. The pilot sum of a pilot on bin 0 saturates from a DC
+input of 966 LSB.
 
 Rounding and saturation
 -----------------------
@@ -35,9 +74,11 @@ values round the same way, so ``rhe(-3, 1) = -2`` and ``rhe(-5, 1) = -2``.
 
 ``sat(x, b)`` clamps x to the signed range of b bits, -2^(b-1) to
 2^(b-1) - 1. ``usat(x, b)`` clamps to 0 to 2^b - 1. Every transform result
-is saturated to W bits and every sum saturates at its width. Saturation of a
-transform word is reachable only by rounding at the most negative input and is
-specified so that the model and the RTL agree there too.
+is saturated to W bits and every sum saturates at its width. No transform
+word saturates with inputs from the front end, which stay within 2^(W - 2) in
+magnitude. Saturation is still specified for full-range words, where a
+rotation of a word near full scale on both parts exceeds W bits, so that the
+model and the RTL agree there too.
 
 Clocks and resets
 -----------------
@@ -64,10 +105,12 @@ Clocks and resets
 
 ``rst_n`` resets the core. It is asserted asynchronously and released through
 a two-flop synchronizer on ``clk``. ``hresetn`` resets the fabric side. It is
-released in step with ``hclk`` as AMBA requires, so the AHB-Lite address-phase
-registers, ``ahb_hreadyout`` and ``ahb_hresp`` take it directly, and the rest
-of the fabric side takes a synchronized copy. In ``test_mode`` both
-synchronizers are bypassed.
+released in step with ``hclk`` as AMBA requires, so every register of the
+AHB-Lite slave, the interrupt status and enable take it directly, and a
+transfer in the first cycle after its release is taken. The link between the
+domains (both FIFOs, ``CORE_READY``, the frame-done acknowledge) is reset by
+either reset, with the release synchronized in each domain. In
+``test_mode`` the synchronizers of the resets are bypassed.
 
 Sample slots
 ------------
@@ -246,7 +289,7 @@ In the radix-2^2 group, the output of stage 10 is multiplied by
 
 W8 = exp(-j pi / 4) and W2048 = exp(-j 2 pi / 2048). The trivial factors are
 computed exactly as follows, with ``(re, im)`` the word and
-``C8 = round(2^(W-1) / sqrt(2))`` (5793 at W = 14):
+``C8 = round(2^(W-1) / sqrt(2))``:
 
 .. list-table::
    :header-rows: 1
@@ -507,18 +550,17 @@ of the 2,112 allowed for registers.
 
    * - unit
      - slots
-   * - input register and front end
-     - (from the RTL)
-   * - transform stages and rotations
-     - (from the RTL)
-   * - twiddle multipliers
-     - (from the RTL)
+   * - input register and front end (to the transform's input)
+     - 3
    * - transform drain
      - 2047
+   * - transform registers: 11 stages, two per W8 rotation, two per twiddle
+       multiplier
+     - 23
    * - subcarrier stage and minislot write
-     - (from the RTL)
+     - 3
    * - total
-     - at most 2,112
+     - 2,076 (at most 2,112)
 
 The core measures each symbol's latency and reports the smallest and the
 largest in ``LATENCY``.

@@ -626,7 +626,8 @@ module upa_tb;
     smallest = int'(last_data[11:0]);
     largest = int'(last_data[27:16]);
     if (last_error) largest = 0;
-    else if (smallest != largest || largest > LATENCY_LIMIT || largest == 0)
+    $display("LATENCY smallest %0d largest %0d", smallest, largest);
+    if (!last_error && (smallest != largest || largest > LATENCY_LIMIT || largest == 0))
       fail($sformatf("latency from %0d to %0d slots, one value of at most %0d expected", smallest, largest,
                      LATENCY_LIMIT));
   endtask
