@@ -1,10 +1,14 @@
 include = "signoff/upa.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/upa/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/upa/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/upa/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/upa/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,3 +32,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in_*", "scan_out_*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after global placement and adds their ports"
