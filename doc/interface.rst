@@ -236,12 +236,18 @@ Where requests meet
        frame's page becomes live at its first bank read. An access executed
        between the two is to two idle pages.
    * - posted register write and core reset
-     - A posted write taken while the core is out of reset can be lost if
-       ``rst_n`` is asserted before it executes. A write while ``CORE_READY``
-       is 0 gets ERROR.
+     - A posted write taken while ``CORE_READY`` is 1 can be lost if
+       ``rst_n`` is asserted before it executes. This includes the few
+       ``hclk`` cycles in which ``CORE_READY`` is still 1 after the assertion.
+       A write while ``CORE_READY`` is 0 gets ERROR.
    * - any core access and either reset
-     - Either reset clears both FIFOs in both domains. A waiting access gets
-       ERROR, and core accesses get ERROR until ``CORE_READY`` is 1 again.
+     - Either reset clears both sides of both FIFOs. The side in the reset's
+       own domain is cleared at once and the other side on one of its own
+       clock edges, after a synchronizer. A waiting access gets ERROR, a
+       response from before the reset is never returned, no request is
+       executed twice, and core accesses get ERROR until ``CORE_READY`` is 1
+       again. After ``hresetn`` alone, an access that the core had already
+       taken is completed and its response is dropped.
    * - first cycle after ``hresetn`` release
      - A fabric register access is taken normally. A core access gets ERROR
        until ``CORE_READY`` is 1, which takes a few ``hclk`` cycles.

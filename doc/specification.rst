@@ -107,10 +107,24 @@ Clocks and resets
 a two-flop synchronizer on ``clk``. ``hresetn`` resets the fabric side. It is
 released in step with ``hclk`` as AMBA requires, so every register of the
 AHB-Lite slave, the interrupt status and enable take it directly, and a
-transfer in the first cycle after its release is taken. The link between the
-domains (both FIFOs, ``CORE_READY``, the frame-done acknowledge) is reset by
-either reset, with the release synchronized in each domain. In
-``test_mode`` the synchronizers of the resets are bypassed.
+transfer in the first cycle after its release is taken.
+
+The link between the domains (both FIFOs with their pointer synchronizers,
+``CORE_READY``, the frame-done request and acknowledge, and the page-live
+event) has a core side on ``clk`` and a fabric side on ``hclk``, and either
+reset clears both sides. The reset of a side's own domain clears it
+asynchronously, because the logic that reads that side is reset at the same
+moment. The reset of the other domain reaches the side through a two-flop
+synchronizer on the side's clock, which the side's own reset clears. That side
+is therefore cleared on one of its clock edges, within three cycles of the
+assertion, and the logic that keeps running sees only clocked changes. The
+reset is sampled directly, while the registers it clears in the other domain
+change only after it, so the synchronized reset is never later than those
+changes through the link's own synchronizers. Each side is released through
+the same synchronizers. Either reset must be held low for at least 40 ns (two
+``hclk`` cycles) so that the other domain sees it. In ``test_mode`` the
+synchronizers of the resets are bypassed and both sides of the link are
+cleared straight from the ports.
 
 Sample slots
 ------------
@@ -577,13 +591,16 @@ Resets
    * - ``rst_n`` alone
      - pipeline emptied, frame in progress lost, page state cleared (next
        frame uses page 0), offsets 0, core registers at reset values,
-       ``ENABLE`` clear
-     - both crossing FIFOs cleared; accesses that need the core get ERROR
-       until the core is out of reset; interrupt status and enable kept
+       ``ENABLE`` clear, core side of the link cleared at once
+     - fabric side of the link cleared on an ``hclk`` edge, a waiting access
+       and every access that needs the core get ERROR until ``CORE_READY`` is
+       1 again, interrupt status and enable kept
    * - ``hresetn`` alone
-     - frames continue; both crossing FIFOs cleared; frame-done events in the
-       meantime are not reported
-     - slave, interrupt status and enable at reset values
+     - frames continue, core side of the link cleared on a ``clk`` edge, an
+       access that the core has already taken is completed and its response
+       dropped, frame-done events in the meantime are not reported
+     - slave, interrupt status and enable at reset values, fabric side of the
+       link cleared at once
    * - both
      - as above
      - as above

@@ -56,10 +56,17 @@ reason = "scan_en selects the scan input of every flop in shift mode, so no regi
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
-to = ["u_cdc.u_core_reset.stage*", "u_cdc.u_core_link_reset.stage*", "u_cdc.u_fabric_link_reset.stage*"]
+from = ["rst_n"]
+to = ["u_cdc.u_core_reset.stage*"]
 modes = ["func"]
-reason = "rst_n, and the link reset that either port asserts, are asserted asynchronously and released through a two-flop reset synchronizer in each domain that takes them"
+reason = "rst_n is asserted asynchronously and released through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "hresetn"]
+to = ["u_cdc.u_core_link_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
+modes = ["func"]
+reason = "each side of the link takes the other domain's reset as data through a two-flop synchronizer, so the link state that the local logic reads changes only on the local clock edge"
 
 [[crossing]]
 scheme = "other"
