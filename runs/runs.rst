@@ -44,3 +44,13 @@ Runs
      -
      - 1,152,817
      - first_placement.rst
+   * - first route attempt, stock tree
+     - b160c45
+     - global route, stopped in repair
+     - -0.555
+     - -15.5
+     - 390 endpoints failing
+     - 0
+     -
+     -
+     - first_route_attempt.rst
