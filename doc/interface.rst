@@ -200,9 +200,12 @@ the word is kept. A write to a lower half or to the modem table gets ERROR.
 
 A read of a lower half fetches the whole 64-bit word. If the next access is
 the read of the upper half of the same word, it is served from the fetched
-word without going to the core, so the two halves form one snapshot. Any other
-access, either reset, and any page becoming live (as seen on the fabric side)
-discard the held half.
+word without going to the core, with no wait state, so the two halves form
+one snapshot. Any other access, either reset, and any page becoming live (as
+seen on the fabric side) discard the held half, and the upper half is then
+fetched from the core like any other read. A page becomes live at most once
+a frame, so while the host reads a page in order at most one upper half of
+that page read can be fetched from the core.
 
 Where requests meet
 -------------------
