@@ -93,40 +93,76 @@ module upa_rotator
     s3_tag <= rotate_tag;
   end
 
-  // phase index, only the low bits of the product are kept
+  // phase index, only the low bits of the product are kept, folded onto the first
+  // octant here so that the table has a stage of its own
   logic [PHASE_WIDTH-1:0] phase_product;
-  logic [10:0]            s4_phase;
+  logic [10:0]            phase;
+  logic [9:0]             mirrored;
+  logic                   upper_octant;
+  logic [8:0]             s4_index;
+  logic                   s4_upper;
+  logic                   s4_quadrant;
+  logic                   s4_half;
   logic signed [W-1:0]    s4_re;
   logic signed [W-1:0]    s4_im;
   logic [TAG_WIDTH-1:0]   s4_tag;
 
   assign phase_product = s3_bin * s3_offset;
+  assign phase = phase_product[PHASE_WIDTH-1:OFFSET_FRACTION];
+  assign mirrored = 10'd512 - {1'b0, phase[8:0]};
+  assign upper_octant = phase[9] ? phase[8] : (phase[8:0] > 9'd256);
 
   always_ff @(posedge stage_clk[4]) begin
-    s4_phase <= phase_product[PHASE_WIDTH-1:OFFSET_FRACTION];
+    s4_index <= upper_octant ? mirrored[8:0] : phase[8:0];
+    s4_upper <= upper_octant;
+    s4_quadrant <= phase[9];
+    s4_half <= phase[10];
     s4_re <= s3_re;
     s4_im <= s3_im;
     s4_tag <= s3_tag;
   end
 
-  // coefficients
-  logic signed [W:0]    cosine;
-  logic signed [W:0]    sine;
+  // coefficients, by octant symmetry
+  logic signed [W:0]    table_cosine;
+  logic signed [W:0]    table_sine;
+  logic signed [W:0]    quadrant_cosine;
+  logic signed [W:0]    quadrant_sine;
   logic signed [W:0]    s5_cosine;
   logic signed [W:0]    s5_sine;
   logic signed [W-1:0]  s5_re;
   logic signed [W-1:0]  s5_im;
   logic [TAG_WIDTH-1:0] s5_tag;
 
-  upa_twiddle_lookup u_lookup (
-    .exponent (s4_phase),
-    .cosine   (cosine),
-    .sine     (sine)
+  upa_twiddle_table u_table (
+    .index  (s4_index),
+    .cosine (table_cosine),
+    .sine   (table_sine)
   );
 
+  always_comb begin
+    case ({s4_quadrant, s4_upper})
+      2'b00: begin
+        quadrant_cosine = table_cosine;
+        quadrant_sine = table_sine;
+      end
+      2'b01: begin
+        quadrant_cosine = table_sine;
+        quadrant_sine = table_cosine;
+      end
+      2'b10: begin
+        quadrant_cosine = -table_sine;
+        quadrant_sine = table_cosine;
+      end
+      default: begin
+        quadrant_cosine = -table_cosine;
+        quadrant_sine = table_sine;
+      end
+    endcase
+  end
+
   always_ff @(posedge stage_clk[5]) begin
-    s5_cosine <= cosine;
-    s5_sine <= sine;
+    s5_cosine <= s4_half ? -quadrant_cosine : quadrant_cosine;
+    s5_sine <= s4_half ? -quadrant_sine : quadrant_sine;
     s5_re <= s4_re;
     s5_im <= s4_im;
     s5_tag <= s4_tag;
