@@ -48,8 +48,10 @@ Testbench
    * - watchdog
      - ends the run with ``BENCH FAIL`` at the time that the case gives
 
-``test_mode`` and ``scan_en`` are held at 0. The testbench overrides no
-parameter, reaches into no instance of the design and writes no file.
+``scan_en`` is held at 0. ``test_mode`` is held at 0 except at the end of the
+``core_reset`` run, where both resets are applied once more in test mode. The
+testbench overrides no parameter, reaches into no instance of the design and
+writes no file.
 
 A run passes when its last line is ``BENCH PASS``. Every failed check prints
 ``BENCH FAIL`` with the time, the line of the case file and the address, and
@@ -62,10 +64,12 @@ Samples and slots
 The driver counts the slots that it drives from 0. In every slot it takes
 one step of the Xorshift32 generator (seeded from the case) and drives I and
 Q from bits 31:20 and 19:8 of the new state, as ``model/stimulus.py`` does. A
-case can switch to a constant (DC) sample from a given slot on, and the
-generator still steps. Outside slots the sample lines toggle and, in the
-irregular run, both strobes are held high, so that a design that reads them
-outside slots fails.
+case can switch to a constant (DC) sample or to its sample table from a given
+slot on, and the generator still steps. The table is repeated from that slot,
+so a table of one symbol (prefix included) gives every symbol of a frame the
+same bins. Outside slots the sample lines toggle and, in the irregular run,
+both strobes are held high, so that a design that reads them outside slots
+fails.
 
 Slots follow a pattern that a case can change at any slot:
 
@@ -108,6 +112,13 @@ Checks
        fields 0 and 1 of every modem. Each read must equal the model bit for
        bit. Field 0 of a modem whose pilots-seen bit is clear is read but not
        compared. Most runs also read every ``OFFSET`` register.
+   * - held upper half
+     - In every page read at most one upper half may have wait states. In a
+       page read in order only a page becoming live can discard the held
+       half, and that happens at most once a frame. Where no page can become
+       live between the two halves (the page read after a run's last frame,
+       and three words read in ``pilots`` while page 1 stays live), every
+       upper half must complete with no wait state.
    * - interrupt
      - ``IRQ_STATUS`` must show ``FRAME_DONE``, the expected ``DONE_PAGE``
        and no ``OVERRUN``. After the write-1-to-clear ``irq`` must be low, and
@@ -168,15 +179,20 @@ Frames have K = 6 wherever the item allows it, so that each run is short.
        meet, Result pages)
    * - ``saturation``
      - one frame of K 36 with DC at I 2047, Q -2048 and valid every cycle,
-       then a frame of K 6 with random samples
-     - signal, pilot and error sums at their limits, the K 36 to 6 change
+       then a frame of K 6 with random samples, then a frame of K 10 that
+       repeats one designed symbol (below)
+     - signal, pilot and error sums at their limits, the K 36 to 6 change,
+       the phase-slope sums of modems 5 and 6 at +32,767 and -32,768 with a
+       deadband of 32,767, so that only modem 6 takes a step
      - R15, R10
    * - ``core_reset``
      - ``rst_n`` alone, once after one frame and once after two, each in the
-       middle of a frame with transfers in flight and a posted write
+       middle of a frame with transfers in flight and a posted write, then
+       ``rst_n`` and ``hresetn`` once each with ``test_mode`` set
      - ERROR for a core access in the first ``hclk`` cycle after release, no
        interrupt, reset values, interrupt status and enable kept, slot count,
-       later frames exact from page 0
+       later frames exact from page 0, the link ready again and the register
+       reset values in test mode
      - R8, S5, Kakinada-UPA specification (Resets), Kakinada-UPA interface
        (Where requests meet)
    * - ``fabric_reset``
@@ -190,8 +206,8 @@ Frames have K = 6 wherever the item allows it, so that each run is short.
    * - ``enable``
      - ``ENABLE`` cleared 1,000 slots after a frame's last sample and again in
        the middle of a frame, a frame strobe while disabled, K and prefix
-       changes between back-to-back frames, a seed during a frame for a modem
-       that owns no minislot
+       changes between back-to-back frames (P 200 with RP 192, then P 96 with
+       RP 0), a seed during a frame for a modem that owns no minislot
      - frames complete, ignored strobes start nothing, ``BUSY`` falls after
        the interrupt, the seed in field 1 and in the next frame's pilots
      - R9, R10
@@ -216,6 +232,26 @@ Frames have K = 6 wherever the item allows it, so that each run is short.
 A strobe that starts no frame (``ENABLE`` clear or settings out of range) is
 driven as ``stb_frame`` alone, because the specification counts a
 ``stb_symbol`` outside a frame as a symbol error.
+
+Every roll-off from 0 to 7 is used by at least one run.
+
+Slope frame
+-----------
+
+A DC or random input cannot saturate the phase-slope sum. A pilot's slope term
+is at most about 362 (a bin of 2,896 shifted by SD = 3), DC reaches bin 0
+only, and random samples give terms of either sign. The third frame of the
+``saturation`` run therefore repeats one symbol that the generator designs
+for it. Minislots alternate between modem 5 (offset 300), whose sum must
+rise, and modem 6 (offset -420), whose sum must fall. Every sample is
++2,047 or -2,047 on I and on Q. Starting from random signs, the generator
+keeps the bins whose slope term (from the model's ``bin_terms``) already has
+the wanted sign and gives each sample the sign of the gradient of their sum.
+It repeats this 40 times, using integer twiddles so that the case does not
+depend on a floating-point FFT. Each minislot's pilot mask then selects the
+bins that help its owner, except in every 32nd minislot, whose mask 0xFF adds
+pilots that pull the sum back off its limit. Unsaturated, the sums would reach
+about +41,800 and -40,600 over the ten symbols.
 
 Figures
 -------
@@ -265,7 +301,10 @@ Host records run in file order.
    * - ``junk 1``
      - strobes high outside slots
    * - ``src N KIND I Q``
-     - from slot N, generator samples (0) or the constant I, Q (1)
+     - from slot N, generator samples (0), the constant I, Q (1) or the
+       sample table (2)
+   * - ``table I Q``
+     - the next sample of the table, in order
    * - ``pat N TEXT``
      - from slot N, ``n`` for nominal or a fixed pattern
    * - ``gap N CYCLES``
@@ -275,7 +314,8 @@ Host records run in file order.
    * - ``s N BITS``
      - strobes in slot N, 1 for ``stb_symbol``, 2 for ``stb_frame``
    * - ``w A D E``
-     - write D to A, response E (``o``, ``e``, ``x``, ``oe``, ``eo``)
+     - write D to A, response E (``o``, ``e``, ``x``, ``oe``, ``eo``, or
+       ``z`` for OKAY with no wait state)
    * - ``r A D M E``
      - read A, compare with D under mask M when the response is OKAY
    * - ``wz A D SIZE E``, ``rz A SIZE E``
@@ -307,13 +347,36 @@ Host records run in file order.
      - the slot count, latency and figure checks above
    * - ``timer_start``, ``timer_stop``
      - time a page read
+   * - ``page_start``, ``page_stop``
+     - count the upper halves with wait states in between and fail if more
+       than one had any
+   * - ``test_mode V``
+     - drive ``test_mode`` to V once every response has arrived
    * - ``phase TEXT``
      - print a progress line
 
 Limits of the checks
 --------------------
 
-The phase-slope sum is not driven to saturation, because a DC input gives
-energy to bin 0 only. A seed written during a tracker pass is not tested,
-because its outcome in field 1 depends on timing. The first slot after a
-core reset release is allowed to be counted or not, as noted above.
+A seed written during a tracker pass is not tested, because its outcome in
+field 1 depends on timing. The first slot after a core reset release is
+allowed to be counted or not, as noted above. In test mode only registers are
+read, because the memories are held off.
+
+Four points of the RTL cannot be reached from the ports and stay uncovered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - reason
+   * - ``upa_fft_stage``, ``negate`` of the most negative word
+     - The front end keeps I and Q within 2^(W - 2), so no transform word
+       exceeds 2^(W - 2) x sqrt(2) in magnitude (2,896 at W = 13), and the
+       most negative word, -2^(W - 1), never occurs.
+   * - ``upa_rotator``, saturation of ``dim``
+     - ``dim`` is a transform bin turned by a twiddle of unit magnitude, so
+       it stays within the same bound.
+   * - ``upa_twiddle_table``, ``default`` of the cosine and sine cases
+     - The transform and the rotator both fold every exponent onto the first
+       octant before the table, so the index never exceeds 256.

@@ -33,6 +33,9 @@ module upa_tb;
   localparam int OP_FIGURES = 17;
   localparam int OP_LATENCY = 18;
   localparam int OP_PHASE = 19;
+  localparam int OP_PAGE_START = 20;
+  localparam int OP_PAGE_STOP = 21;
+  localparam int OP_TEST_MODE = 22;
 
   // expected responses
   localparam logic [2:0] OKAY = 3'd0;
@@ -61,6 +64,7 @@ module upa_tb;
   logic        smp_valid = 1'b0;
   logic        stb_symbol = 1'b0;
   logic        stb_frame = 1'b0;
+  logic        test_mode = 1'b0;
   logic        ahb_hsel;
   logic [15:0] ahb_haddr;
   logic [1:0]  ahb_htrans;
@@ -101,6 +105,8 @@ module upa_tb;
   int          source_kind[$];
   int          source_i[$];
   int          source_q[$];
+  int          table_i[$];
+  int          table_q[$];
   int          pattern_slot[$];
   string       pattern_text[$];
   int          gap_slot[$];
@@ -141,6 +147,8 @@ module upa_tb;
   realtime     timer_begin = 0;
   real         page_read_us = 0.0;
   int          page_reads = 0;
+  bit          page_open = 1'b0;
+  int          page_fetches = 0;
 
   upa dut (
     .clk           (clk),
@@ -163,7 +171,7 @@ module upa_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0)
   );
 
@@ -236,6 +244,7 @@ module upa_tb;
       "oe": return OKAY_THEN_ERROR;
       "eo": return ERROR_THEN_OKAY;
       "x": return EITHER;
+      "z": return ZERO_WAIT;
       default: begin
         $display("BENCH FAIL unknown response code '%s'", text);
         $finish;
@@ -317,6 +326,11 @@ module upa_tb;
           source_i.push_back(value_i);
           source_q.push_back(value_q);
         end
+        "table": begin
+          count = $sscanf(line, "%s %d %d", keyword, value_i, value_q);
+          table_i.push_back(value_i);
+          table_q.push_back(value_q);
+        end
         "pat": begin
           count = $sscanf(line, "%s %d %s", keyword, slot, text);
           pattern_slot.push_back(slot);
@@ -361,7 +375,7 @@ module upa_tb;
           count = $sscanf(line, "%s %d %d %h %h", keyword, a, b, c, d);
           add_command(OP_IRQ, line_number, a, b, c, d, OKAY, "");
         end
-        "slot", "deadline", "release", "loop_slot", "hreset", "creset": begin
+        "slot", "deadline", "release", "loop_slot", "hreset", "creset", "test_mode": begin
           count = $sscanf(line, "%s %d", keyword, a);
           case (keyword)
             "slot": value = OP_SLOT;
@@ -369,6 +383,7 @@ module upa_tb;
             "release": value = OP_RELEASE;
             "loop_slot": value = OP_LOOP_SLOT;
             "hreset": value = OP_FABRIC_RESET;
+            "test_mode": value = OP_TEST_MODE;
             default: value = OP_CORE_RESET;
           endcase
           add_command(value, line_number, a, 0, 0, 0, OKAY, "");
@@ -379,6 +394,8 @@ module upa_tb;
         "slotcount": add_command(OP_SLOT_COUNT, line_number, 0, 0, 0, 0, OKAY, "");
         "timer_start": add_command(OP_TIMER_START, line_number, 0, 0, 0, 0, OKAY, "");
         "timer_stop": add_command(OP_TIMER_STOP, line_number, 0, 0, 0, 0, OKAY, "");
+        "page_start": add_command(OP_PAGE_START, line_number, 0, 0, 0, 0, OKAY, "");
+        "page_stop": add_command(OP_PAGE_STOP, line_number, 0, 0, 0, 0, OKAY, "");
         "figures": add_command(OP_FIGURES, line_number, 0, 0, 0, 0, OKAY, "");
         "latency": add_command(OP_LATENCY, line_number, 0, 0, 0, 0, OKAY, "");
         "phase": begin
@@ -421,6 +438,7 @@ module upa_tb;
     int kind;
     int dc_i;
     int dc_q;
+    int table_first;
     string pattern;
     bit drive;
     bit blocked;
@@ -443,6 +461,7 @@ module upa_tb;
     kind = 0;
     dc_i = 0;
     dc_q = 0;
+    table_first = 0;
     pattern = "n";
 
     forever begin
@@ -491,6 +510,7 @@ module upa_tb;
           kind = source_kind[source_pointer];
           dc_i = source_i[source_pointer];
           dc_q = source_q[source_pointer];
+          table_first = source_slot[source_pointer];
           source_pointer++;
         end
         while (strobe_pointer < strobe_slot.size() && strobe_slot[strobe_pointer] < slot_index)
@@ -502,8 +522,20 @@ module upa_tb;
           frame = strobe_bits[strobe_pointer][1];
         end
         smp_valid <= 1'b1;
-        smp_i <= (kind == 0) ? state[31:20] : 12'(dc_i);
-        smp_q <= (kind == 0) ? state[19:8] : 12'(dc_q);
+        case (kind)
+          0: begin
+            smp_i <= state[31:20];
+            smp_q <= state[19:8];
+          end
+          1: begin
+            smp_i <= 12'(dc_i);
+            smp_q <= 12'(dc_q);
+          end
+          default: begin
+            smp_i <= 12'(table_i[(slot_index - table_first) % table_i.size()]);
+            smp_q <= 12'(table_q[(slot_index - table_first) % table_q.size()]);
+          end
+        endcase
         stb_symbol <= symbol;
         stb_frame <= frame;
 
@@ -541,7 +573,10 @@ module upa_tb;
     case (entry.code)
       OKAY: if (error) fail_at(entry.index, $sformatf("%04h: ERROR response, OKAY expected", entry.address));
       ERROR: if (!error) fail_at(entry.index, $sformatf("%04h: OKAY response, ERROR expected", entry.address));
-      ZERO_WAIT: if (error || waits != 0) fail_at(entry.index, $sformatf("IDLE or BUSY answered with %0d waits, error %0b", waits, error));
+      ZERO_WAIT: begin
+        if (error) fail_at(entry.index, $sformatf("%04h: ERROR response, OKAY with no wait state expected", entry.address));
+        else if (waits != 0) fail_at(entry.index, $sformatf("%04h: OKAY after %0d wait states, none expected", entry.address, waits));
+      end
       OKAY_THEN_ERROR: begin
         if (state == 0 && error) fail_at(entry.index, $sformatf("%04h: first response ERROR, OKAY expected", entry.address));
         if (state == 2 && !error) fail_at(entry.index, $sformatf("%04h: OKAY after ERROR", entry.address));
@@ -555,6 +590,11 @@ module upa_tb;
       default: ;
     endcase
     line_state[entry.index] = state;
+
+    // an upper half with wait states was fetched from the core, not served from the held word
+    if (page_open && entry.read && !error && entry.address[15:12] == 4'h1 && entry.address[2] && waits != 0)
+      page_fetches++;
+
     if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0)
       fail_at(entry.index, $sformatf("%04h: read %08h, expected %08h under mask %08h", entry.address, data,
                                      entry.data, entry.mask));
@@ -767,6 +807,11 @@ module upa_tb;
             fail($sformatf("%0d interrupts raised, %0d expected", irq_rises, irq_consumed));
         end
         OP_FABRIC_RESET: fabric_reset(int'(command_a[current]));
+        OP_TEST_MODE: begin
+          drain();
+          test_mode = command_a[current][0];
+          @(negedge hclk);
+        end
         OP_CORE_RESET: core_reset(int'(command_a[current]));
         OP_SLOT_COUNT: begin
           drain();
@@ -780,6 +825,17 @@ module upa_tb;
           drain();
           page_reads++;
           if (($realtime - timer_begin) / 1000.0 > page_read_us) page_read_us = ($realtime - timer_begin) / 1000.0;
+        end
+        OP_PAGE_START: begin
+          drain();
+          page_open = 1'b1;
+          page_fetches = 0;
+        end
+        OP_PAGE_STOP: begin
+          drain();
+          page_open = 1'b0;
+          if (page_fetches > 1)
+            fail($sformatf("%0d upper halves of one page read fetched from the core, at most 1 expected", page_fetches));
         end
         OP_FIGURES: begin
           drain();

@@ -116,6 +116,7 @@ class Case:
         self.host = []
         self.strobes = {}
         self.sources = [(0, 0, 0, 0)]
+        self.table = []
         self.patterns = [(0, "n")]
         self.gaps = []
         self.holds = []
@@ -145,12 +146,19 @@ class Case:
                 continue
             last = self.sources[index + 1][0] if index + 1 < len(self.sources) else start + count
             chosen = (slots >= first) & (slots < last)
+            if kind == 2:
+                table = np.array(self.table, dtype=np.int64).reshape(-1, 2)
+                dc_i = table[(slots - first) % len(table), 0]
+                dc_q = table[(slots - first) % len(table), 1]
             i = np.where(chosen, dc_i, i)
             q = np.where(chosen, dc_q, q)
         return i, q
 
-    def source(self, slot, dc=None):
+    def source(self, slot, dc=None, table=None):
         kind, dc_i, dc_q = (0, 0, 0) if dc is None else (1, dc[0], dc[1])
+        if table is not None:
+            kind = 2
+            self.table = [(int(i), int(q)) for i, q in table]
         self.sources = [entry for entry in self.sources if entry[0] != slot]
         self.sources.append((slot, kind, dc_i, dc_q))
         self.sources.sort(key=lambda entry: entry[0])
@@ -280,14 +288,16 @@ class Case:
         self.line(f"irq {page} {self.analyzer.frame_count} {status:x} {clear:x}")
         return page
 
-    def read_bank(self, page, minislot, expect="o"):
+    def read_bank(self, page, minislot, expect="o", upper=None):
+        # "z" where no page can become live between the halves, so the held half has no wait state
+        upper = upper or expect
         word = self.analyzer.bank_word(page, minislot)
         if word is None or expect == "e":
             self.peek(bank_address(page, minislot), expect)
-            self.peek(bank_address(page, minislot, True), expect)
+            self.peek(bank_address(page, minislot, True), upper)
         else:
             self.read(bank_address(page, minislot), word & 0xFFFFFFFF, expect=expect)
-            self.read(bank_address(page, minislot, True), word >> 32, expect=expect)
+            self.read(bank_address(page, minislot, True), word >> 32, expect=upper)
 
     def read_table(self, page, modem, field, expect="o"):
         if expect != "e" and self.analyzer.table_word_valid(page, modem, field):
@@ -296,16 +306,19 @@ class Case:
         else:
             self.peek(table_address(page, modem, field), expect)
 
-    def read_page(self, page, timed=False, minislots=range(256), modems=range(64)):
+    def read_page(self, page, timed=False, minislots=range(256), modems=range(64), last=False):
+        # last: no frame follows, so no page becomes live during the read
+        self.line("page_start")
         if timed:
             self.line("timer_start")
         for minislot in minislots:
-            self.read_bank(page, minislot)
+            self.read_bank(page, minislot, upper="z" if last else None)
         for modem in modems:
             self.read_table(page, modem, 0)
             self.read_table(page, modem, 1)
         if timed:
             self.line("timer_stop")
+        self.line("page_stop")
 
     def read_offsets(self, modems=range(64)):
         for modem in modems:
@@ -339,6 +352,8 @@ class Case:
             lines.append(f"window {self.window[0]} {self.window[1]}\n")
         for slot, kind, dc_i, dc_q in self.sources:
             lines.append(f"src {slot} {kind} {dc_i} {dc_q}\n")
+        for sample_i, sample_q in self.table:
+            lines.append(f"table {sample_i} {sample_q}\n")
         for slot, pattern in sorted(self.patterns):
             lines.append(f"pat {slot} {pattern}\n")
         for slot, cycles in sorted(self.gaps):
@@ -380,7 +395,7 @@ def workload(case):
     for index, frame in enumerate(frames):
         case.phase(f"frame {index}")
         page = case.complete(frame)
-        case.read_page(page, timed=True)
+        case.read_page(page, timed=True, last=(index + 1 == len(frames)))
         if index + 2 < len(frames):
             case.deadline(frames[index + 2].first_read() - 100)
 
@@ -417,7 +432,7 @@ def limits(case):
             case.write_settings(frames[index + 1].settings)
             case.release(frames[index + 1].start)
         case.complete(frame)
-        case.read_page(frame.page)
+        case.read_page(frame.page, last=(index + 1 == len(frames)))
         case.read_offsets(range(0, 64, 3))
     case.finish()
 
@@ -484,6 +499,11 @@ def pilots(case):
     case.complete(frames[0])
     case.read_page(0, minislots=range(0, 256, 2))
 
+    case.phase("held upper half served while page 1 stays live")
+    case.status(LIVE | LIVE_PAGE, LIVE | LIVE_PAGE)
+    for minislot in (6, 7, 135):
+        case.read_bank(0, minislot, upper="z")
+
     case.phase("held upper half is dropped by a write")
     case.peek(bank_address(0, 200))
     case.write_map_entry(0, 200, map_c[200])
@@ -518,7 +538,7 @@ def pilots(case):
 
     case.phase("frame 2 results")
     case.complete(frames[2])
-    case.read_page(0)
+    case.read_page(0, last=True)
 
     case.phase("halves of different pages")
     for minislot in (5, 250):
@@ -530,24 +550,84 @@ def pilots(case):
     case.finish()
 
 
+def slope_symbol(case, wanted, offsets, rounds=40):
+    # full-scale QPSK symbol that pushes each bin's slope term the wanted way
+    # Each round keeps the bins that already help and gives every sample the sign of the gradient
+    # of their sum. The gradient uses the twiddle table, so the case never depends on a float FFT.
+    model = case.model
+    width = case.width
+    cosine, sine = model.twiddle_table(width)
+    index = np.arange(POINTS)
+    k_s = model.signed_bin(index)
+    bin_of = model.bitrev11(index)
+    phase = k_s * offsets // 16 % POINTS
+    angle = (phase[None, :] - index[:, None] * index[None, :]) % POINTS
+    sign = wanted * np.where(k_s >= 0, 1, -1)
+    level = 2047
+    sample_i = np.array([level if case.random.getrandbits(1) else -level for _ in range(POINTS)])
+    sample_q = np.array([level if case.random.getrandbits(1) else -level for _ in range(POINTS)])
+    for _ in range(rounds):
+        terms = slope_terms(case, sample_i, sample_q, offsets, k_s, bin_of)
+        weight = np.where(wanted * terms > 0, sign, 0)
+        sample_i = np.where(sine[angle] @ weight >= 0, level, -level)
+        sample_q = np.where(cosine[angle] @ weight >= 0, level, -level)
+    return sample_i, sample_q, slope_terms(case, sample_i, sample_q, offsets, k_s, bin_of)
+
+
+def slope_terms(case, sample_i, sample_q, offsets, k_s, bin_of):
+    model = case.model
+    scale = case.width - 13
+    re, im = model.transform(sample_i << scale, sample_q << scale, case.width)
+    by_bin_re = np.empty(POINTS, dtype=np.int64)
+    by_bin_im = np.empty(POINTS, dtype=np.int64)
+    by_bin_re[bin_of] = re
+    by_bin_im[bin_of] = im
+    return model.bin_terms(by_bin_re, by_bin_im, k_s, np.ones(POINTS, dtype=bool), offsets, case.width)[3]
+
+
 def saturation(case):
-    # DC near full scale over 36 symbols saturates the sums; the next frame is K = 6
+    # DC near full scale over 36 symbols saturates the sums; the next frame is K = 6; a third
+    # frame drives two modems' slope sums to both limits
+    rising, falling = 5, 6
+    others = [modem for modem in range(64) if modem not in (rising, falling)]
     case.begin()
-    entries = case.random_map(allocated=0.9)
+    entries = case.random_map(owners=others, allocated=0.9)
     entries[0] = (True, 3, 0xFF)
     entries[128] = (True, 3, 0x01)
     entries[1] = (True, 4, 0x01)
     case.write_map(0, entries)
-    case.write_map(1, case.random_map())
-    case.seed_offsets({3: 100, 4: -700})
+    case.write_map(1, case.random_map(owners=others))
+    seeds = {3: 100, 4: -700, rising: 300, falling: -420}
+    case.seed_offsets(seeds)
     long_frame = case.settings(prefix=96, rolloff=0, symbols=36, threshold=1 << 23, step=255, deadband=0)
     short_frame = case.settings(prefix=96, rolloff=3, symbols=6, threshold=2500, step=4, deadband=5)
+    # the deadband equals the upper limit, so only the falling sum takes a step
+    slope_frame = case.settings(prefix=128, rolloff=1, symbols=10, threshold=20000, step=6,
+                                deadband=32767)
     case.patterns = [(0, "1")]
     first = case.frame(32, long_frame)
     second = case.frame(first.end, short_frame)
+    third = case.frame(second.end, slope_frame)
     case.source(0, dc=(2047, -2048))
     case.source(second.start, dc=None)
-    case.stop = second.results() + 600
+    case.stop = third.results() + 600
+
+    # minislots alternate between the two modems
+    owner = np.where(np.arange(POINTS) >> 3 & 1, falling, rising)
+    wanted = np.where(owner == rising, 1, -1)
+    offsets = np.array([seeds[modem] for modem in owner])
+    sample_i, sample_q, terms = slope_symbol(case, wanted, offsets)
+    prefix = slope_frame.prefix
+    symbol = list(zip(sample_i[-prefix:], sample_q[-prefix:])) + list(zip(sample_i, sample_q))
+    case.source(third.start, table=symbol)
+    slope_map = []
+    for minislot in range(256):
+        helping = wanted[8 * minislot] * terms[8 * minislot:8 * minislot + 8] > 0
+        mask = sum(1 << bit for bit in range(8) if helping[bit])
+        # a few minislots also carry pilots against the sum, which must pull it off its limit
+        if minislot % 32 == 31:
+            mask = 0xFF
+        slope_map.append((True, int(owner[8 * minislot]), mask))
 
     case.write_settings(long_frame)
     case.enable()
@@ -559,9 +639,15 @@ def saturation(case):
     case.phase("36 symbols of DC")
     case.complete(first)
     case.read_page(0)
+    case.write_settings(slope_frame)
+    case.write_map(0, slope_map)
+    case.release(third.start)
     case.phase("6 symbols after 36")
     case.complete(second)
     case.read_page(1)
+    case.phase("slope sums at both limits")
+    case.complete(third)
+    case.read_page(0, last=True)
     case.read_offsets()
     case.finish()
 
@@ -646,9 +732,27 @@ def core_reset(case):
     case.release(last.start)
     case.phase("first frame after the second reset")
     case.complete(last)
-    case.read_page(0)
+    case.read_page(0, last=True)
     case.read_offsets()
     case.finish()
+
+    # the memories are off in test mode, so only registers are read there
+    case.phase("both resets in test mode")
+    case.line("test_mode 1")
+    case.line("creset 6")
+    case.read(ID, 0x55500100 | case.width)
+    case.line(f"poll {LINK:04x} 00000001 00000001")
+    case.analyzer.reset_core()
+    case.check_reset_values()
+    case.read(IRQ_ENABLE, FRAME_DONE | OVERRUN)
+    case.line("hreset 2")
+    case.read(ID, 0x55500100 | case.width)
+    case.read(IRQ_ENABLE, 0)
+    case.read(IRQ_STATUS, 0, 0x103)
+    case.line(f"poll {LINK:04x} 00000001 00000001")
+    case.read(PREFIX, 96)
+    case.line("test_mode 0")
+    case.line("noirq")
 
 
 def fabric_reset(case):
@@ -710,7 +814,7 @@ def fabric_reset(case):
     case.deadline(frames[2].end - 1000)
 
     case.complete(frames[2])
-    case.read_page(0)
+    case.read_page(0, last=True)
     case.read_offsets()
     case.finish()
 
@@ -745,7 +849,7 @@ def enable(case):
     case.status(0, ERRORS | BUSY | LIVE)
     case.read_page(0, minislots=range(0, 256, 2))
 
-    second_settings = case.settings(prefix=200, rolloff=3, symbols=7, threshold=4500, step=11, deadband=3)
+    second_settings = case.settings(prefix=200, rolloff=6, symbols=7, threshold=4500, step=11, deadband=3)
     third_settings = case.settings(prefix=96, rolloff=0, symbols=6, threshold=3000, step=1, deadband=0)
     second = case.frame(ignored + 2500, second_settings)
     third = case.frame(second.end, third_settings)
@@ -778,7 +882,7 @@ def enable(case):
     case.deadline(third.end - 1500)
     case.release(ignored)
     case.complete(third)
-    case.read_page(0)
+    case.read_page(0, last=True)
     case.status(0, BUSY | LIVE)
     case.read_offsets()
     case.finish()
@@ -887,7 +991,7 @@ def strobes(case):
     case.line("noirq")
     case.write(IRQ_ENABLE, FRAME_DONE | OVERRUN)
     case.line(f"irq {page} 3 {FRAME_DONE:x} {FRAME_DONE:x}")
-    case.read_page(page)
+    case.read_page(page, last=True)
     case.read_offsets()
     case.finish()
 
@@ -922,7 +1026,7 @@ def irregular(case):
     case.release(frames[0].start)
     for frame in frames:
         case.complete(frame)
-        case.read_page(frame.page)
+        case.read_page(frame.page, last=(frame is frames[-1]))
     case.read_offsets()
     case.finish()
 
