@@ -43,7 +43,11 @@ if {$mode eq "func"} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views leave the driving cells out, because write_timing_model would count
+# them into every arc of the macro's model.
+if {![info exists ::env(UPA_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 24 [current_design]
@@ -81,6 +85,50 @@ if {$mode ne "shift"} {
     set_max_delay $bound -from [concat $samples $strobes $ahb_inputs]
     # the fabric samples no output during shift, so these are only bounded
     set_max_delay $bound -to $fabric_outputs
+}
+
+# scan chains, once the flow has stitched them. Each port is timed on the clock of its chain.
+set core_scan_inputs {}
+set core_scan_outputs {}
+set fabric_scan_inputs {}
+set fabric_scan_outputs {}
+set scan_ports [get_ports -quiet {scan_in_* scan_out_*}]
+if {[llength $scan_ports]} {
+    set fabric_pins [lmap pin [concat [all_registers -clock hclk -data_pins] [all_registers -clock hclk -clock_pins]] {
+        get_full_name $pin
+    }]
+}
+foreach port $scan_ports {
+    if {[get_property $port direction] eq "input"} {
+        set register [get_fanout -from $port -flat -endpoints_only]
+        set way inputs
+    } else {
+        set register [get_fanin -to $port -flat -startpoints_only]
+        set way outputs
+    }
+    set side [expr {[get_full_name $register] in $fabric_pins ? "fabric" : "core"}]
+    lappend ${side}_scan_$way $port
+}
+
+# the tester's budgets while the chains shift, and the whole period in the other modes
+set scan_budget [expr {$mode eq "shift" ? 16.0 : 0.0}]
+foreach {clock inputs outputs} [list $core $core_scan_inputs $core_scan_outputs $fabric $fabric_scan_inputs $fabric_scan_outputs] {
+    if {[llength $inputs]} {
+        set_input_delay {*}$clock -max $scan_budget $inputs
+        set_input_delay {*}$clock -min 0.0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$clock -max $scan_budget $outputs
+        set_output_delay {*}$clock -min 0.0 $outputs
+    }
+}
+set scan_inputs [concat $core_scan_inputs $fabric_scan_inputs]
+set scan_outputs [concat $core_scan_outputs $fabric_scan_outputs]
+if {$mode eq "func" && [llength $scan_ports]} {
+    # the chip ties the scan inputs in the application, so their paths are only bounded
+    set_max_delay $bound -from $scan_inputs
+    # nothing reads the scan outputs in the application, so these are only bounded
+    set_max_delay $bound -to $scan_outputs
 }
 
 # test_mode and scan_en settle long before the clocks run, so when free they get no budget of

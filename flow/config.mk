@@ -81,9 +81,24 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(UPA_FLOW)/global_connect.tcl
 export POST_RESIZE_TCL = $(UPA_FLOW)/global_connect.tcl
 
-# clock tree: the kit's fanout limit of 8 binds the leaves too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# scan chains, stitched by location once the cells have their first places, so that the new
+# ports are placed with the others. Timing-driven placement moves the flops again, and each
+# chain is put in order once more before repair.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPA_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(UPA_FLOW)/scan_reorder.tcl
+export UPA_SCAN_MAX_LENGTH = 1000
+
+# clock tree: own trunk and stations, the builder's trees below the taps and gates
+export PRE_CTS_TCL = $(UPA_FLOW)/clock_trunk.tcl
+export UPA_CTS_BUFFER = sg13g2_buf_16
+export UPA_CTS_PITCH = 400
+export UPA_CTS_GATE_FANOUT = 4
+export UPA_CTS_PAD_BUFFER = sg13g2_buf_8
+export UPA_CTS_PAD_STEP = 0.107
+# CTS_ARGS stands in for CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the kit's fanout limit of 8
+# is repeated here; clock_trunk.tcl adds the nets to build
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 50 -buf_list $(UPA_CTS_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UPA_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,13 +1,14 @@
 UPA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK ?= $(UPA_ROOT)/build/flow
 FLOW_VARIANT ?= base
+NUM_CORES ?= 8
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/upa/$(FLOW_VARIANT)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(UPA_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+  DESIGN_CONFIG=$(UPA_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan picture
+.PHONY: synth floorplan place cts route final ci-place check-floorplan picture scan-sim
 
 synth:
 	$(ORFS) synth
@@ -49,3 +50,19 @@ picture:
 	mkdir -p $(FLOW_WORK)/pictures
 	openroad -python -no_splash -exit $(UPA_ROOT)/flow/picture.py \
 	  $(FLOW_RESULTS)/$(PICTURE_STAGE).odb $(FLOW_WORK)/pictures/$(PICTURE_STAGE).png
+
+# scan shift through every chain of a stitched database or netlist
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.odb
+scan-sim:
+	python3 $(UPA_ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --work $(UPA_ROOT)/build/scan
+
+# hand-off views: one session a corner, since with several loaded the fast view takes the
+# slow corner's clock-to-output
+VIEWS_DIR ?= $(FLOW_WORK)/views
+views:
+	mkdir -p $(VIEWS_DIR)
+	for corner in fast slow; do \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/

@@ -67,8 +67,10 @@ if {[llength $rest]} {
 if {[llength [dict get $sides south]]} {
   set_io_pin_constraint -pin_names [dict get $sides south] -region bottom:20.0-$column
 }
+# north: test pins west of the macro column, because the top SRAM is flush with the core edge
+# and blocks Metal2 to Metal4 below the rest of the edge
 if {[llength [dict get $sides north]]} {
-  set_io_pin_constraint -pin_names [dict get $sides north] -region top:*
+  set_io_pin_constraint -pin_names [dict get $sides north] -region top:20.0-$column
 }
 if {[llength [dict get $sides east]]} {
   set_io_pin_constraint -pin_names [dict get $sides east] -region right:*

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import fnmatch
 import re
 import sys
@@ -13,6 +14,9 @@ CHANNEL = 40.0
 TOP_LAYER = "Metal5"
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1"}
 MACRO_OBSTRUCTIONS = {"Metal1", "Metal2", "Metal3", "Metal4"}
+SCAN_LENGTH = 1000
+SCAN_BALANCE = 2
+SYNCHRONIZER_FIRST = re.compile(r"/stage1(\$.*)?$")
 
 # ports by side, as the settings must name them
 SIDES = {
@@ -215,8 +219,112 @@ def check_database(block, tech):
     scan = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")]
     plain = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_df")]
     report("scan flops", scan and not plain, f"{len(scan)} scan flops, {len(plain)} plain flops")
-    stitched = sum(1 for inst in scan if inst.findITerm("SCD").getNet() is not None)
-    print(f"note scan chains: {stitched} of {len(scan)} scan inputs stitched")
+    check_chains(block, scan)
+
+
+def driver(net):
+    for iterm in net.getITerms() if net else []:
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def is_buffer(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def source_port(net):
+    """The input port behind a net, through buffers and clock gates."""
+    for _ in range(100):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        iterm = driver(net)
+        if iterm is None:
+            return None
+        inst = iterm.getInst()
+        if inst.findITerm("GCLK") is not None:
+            net = inst.findITerm("CLK").getNet()
+        elif is_buffer(inst):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def scan_ends(net):
+    """Scan flops and scan outputs that a net reaches through buffers."""
+    flops, ports, waiting, seen = [], [], [net], set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports += [bterm.getName() for bterm in net.getBTerms() if re.fullmatch(r"scan_out_\d+", bterm.getName())]
+        for iterm in net.getITerms():
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            if pin == "SCD":
+                flops.append(inst)
+            elif pin == "A" and is_buffer(inst):
+                waiting.append(inst.findITerm("X").getNet())
+    return flops, ports
+
+
+def check_chains(block, scan):
+    # scan chains, from scan_in_N through the flops to scan_out_N
+    inputs = sorted((bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in_\d+", bterm.getName())),
+                    key=lambda bterm: int(bterm.getName().rsplit("_", 1)[1]))
+    if not inputs:
+        report("scan chains", False, "no scan_in_N port")
+        return
+    chains, on_chain = [], set()
+    for bterm in inputs:
+        number = bterm.getName().rsplit("_", 1)[1]
+        order, problem, net = [], None, bterm.getNet()
+        while problem is None:
+            flops, ports = scan_ends(net)
+            if len(flops) + len(ports) != 1:
+                problem = f"reaches {len(flops) + len(ports)} scan inputs or outputs after {len(order)} flops"
+            elif ports:
+                problem = "" if ports[0] == f"scan_out_{number}" else f"ends at {ports[0]}"
+            elif flops[0].getName() in on_chain:
+                problem = f"meets {flops[0].getName()} a second time"
+            else:
+                order.append(flops[0])
+                on_chain.add(flops[0].getName())
+                net = flops[0].findITerm("Q").getNet()
+        clocks = sorted({source_port(flop.findITerm("CLK").getNet()) or "?" for flop in order})
+        chains.append((number, order, clocks))
+        last = order[-1].getName() if order else "no flop"
+        if not problem and SYNCHRONIZER_FIRST.search(last):
+            problem = "ends on a synchronizer's first stage"
+        good = not problem and 0 < len(order) <= SCAN_LENGTH and len(clocks) == 1
+        places = [flop.getLocation() for flop in order]
+        wire = sum(abs(x - u) + abs(y - v) for (x, y), (u, v) in zip(places, places[1:])) / block.getDbUnitsPerMicron()
+        report(f"scan chain {number}", good,
+               f"{len(order)} flops on {'+'.join(clocks) or 'no clock'}, {wire:.0f} um from flop to flop, last {last}"
+               + (f", {problem}" if problem else ""))
+
+    # every flop on a chain, the fewest chains for each clock, and the chains of a clock balanced
+    loose = [inst.getName() for inst in scan if inst.getName() not in on_chain]
+    report("scan coverage", not loose, f"{len(on_chain)} of {len(scan)} scan flops on a chain"
+           + "".join(f"; {name}" for name in loose[:3]))
+    lengths = collections.defaultdict(list)
+    for _, order, clocks in chains:
+        lengths["+".join(clocks)].append(len(order))
+    for clock, counts in sorted(lengths.items()):
+        fewest = -(-sum(counts) // SCAN_LENGTH)
+        report(f"scan chains on {clock}", len(counts) == fewest and max(counts) - min(counts) <= SCAN_BALANCE,
+               f"{len(counts)} of {min(counts)} to {max(counts)} flops, {fewest} needed for at most {SCAN_LENGTH}"
+               f" a chain, lengths at most {SCAN_BALANCE} apart")
+
+    # scan enables from scan_en
+    enables = [inst for inst in block.getInsts() if inst.findITerm("SCE") is not None]
+    astray = [inst.getName() for inst in enables if source_port(inst.findITerm("SCE").getNet()) != "scan_en"]
+    report("scan enables", not astray, f"{len(enables) - len(astray)} of {len(enables)} from scan_en"
+           + "".join(f"; {name}" for name in astray[:3]))
 
 
 def main():

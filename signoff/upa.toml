@@ -45,14 +45,6 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives every clear straight from the ports, and it keeps both resets released while the chains shift"
 
-# needed only while the scan enables are undriven. Once the chains are stitched, shift mode is
-# not searched and this entry matches nothing, so it must be removed then.
-[[crossing]]
-scheme = "other"
-from = ["smp_i", "smp_q", "smp_valid", "stb_symbol", "stb_frame", "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready"]
-modes = ["shift"]
-reason = "scan_en selects the scan input of every flop in shift mode, so no register captures a functional input while the chains shift"
-
 # resets
 [[crossing]]
 scheme = "reset"
