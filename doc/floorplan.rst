@@ -145,7 +145,8 @@ placed. A port that no side names, or two sides name, stops the flow.
      - from 20 um to the west edge of the macro column
    * - ``test_mode``, ``scan_en``, ``scan_in_*``, ``scan_out_*``
      - north
-     - the whole edge
+     - from 20 um to the west edge of the macro column, because the window
+       buffer at the north edge blocks Metal2 to Metal4 under the rest
 
 Signal pins are on Metal3 on the west edge and on Metal2 on the north and south edges.
 
@@ -172,7 +173,8 @@ Checks
 ``make check-floorplan`` (``scripts/check_floorplan.py``, in OpenROAD's Python) holds the flow
 settings and a placed database to the targets above: utilization, aspect, halos and cut rows,
 macro order, orientation, channel in front of each pin edge and blocked layers, pin sides and
-regions, signal and supply layers, and scan flops. It prints each check and exits with 1 on a
-miss. ``make ci-place`` runs the flow through global placement, checks constraints that match
+regions, signal and supply layers, and the scan chains (every flop on a chain, at most 1,000 flops
+a chain, no chain mixing ``clk`` and ``hclk`` flops, no chain ending on a synchronizer's first
+stage). It prints each check and exits with 1 on a miss. ``make ci-place`` runs the flow through global placement, checks constraints that match
 nothing, unconstrained endpoints, macro legality, supply connections and the clock gates in the
 flow, functional and shift modes, and then runs the same check on the placed database.
