@@ -14,20 +14,22 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-Figures come from commit 950824d unless a row says otherwise. The block is
-**not signed off**: it has been placed, not yet routed, and the full sign-off
-run has not been made.
+The block is **not signed off**. It has been placed with its scan chains and
+taken through a designed clock tree; routing and the full sign-off run are
+in progress. Figures come from the commit named in each row's source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload, `signoff --only bench` |
-| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | bench, `scripts/check_latency.py` |
-| results bit-exact against the model | all runs | 9 of 9 runs | `signoff --only bench` |
-| core clock, slow corner with OCV | 115 MHz (8.695 ns) | placed: WNS 0, worst slack +0.57 ns | runs/first_placement.rst |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not yet built for sign-off | open |
+| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload, `signoff --only bench`, 770988f |
+| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | bench, `scripts/check_latency.py`, 770988f |
+| results bit-exact against the model | all runs | 9 of 9 runs | `signoff --only bench`, 770988f |
+| mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30, 20 of 20; 99.9% lines, 99.7% branches | `signoff --only coverage,mutants`, 770988f |
+| core clock, slow corner with OCV | 115 MHz (8.695 ns) | placed: worst slack +0.57 ns | runs/first_placement.rst, b3531fe |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not yet measured on a routed database | open |
 | fanout | at most 24 | not yet judged on a routed database | open |
 | stage balance | worst stage-boundary slacks within 1.0 ns | not yet measured | open |
-| floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 57.2% placed | doc/floorplan.rst |
+| floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 57.2% placed | doc/floorplan.rst, b3531fe |
+| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk of 961 or 962 flops, 1 on hclk of 158), every chain shifts | `make scan-sim`, cdda791 |
 | static IR drop | at most 3% per rail | not yet analyzed | open |
 | size | about 33,000 cells | 73,468 cells at FFT_WIDTH 13 | runs/first_synthesis.rst |
 
@@ -35,14 +37,14 @@ run has not been made.
 
 Closed: the specification and interface description, the bit-exact
 reference model, the full-size RTL, the self-checking testbench (every run
-passes bit-exact), mutants and coverage, the constraints for both modes, and
-the flow through placement with its floorplan check and an early sign-off run
-on the placed database.
+passes bit-exact), mutants and coverage, the constraints for both modes with
+every crossing listed, the flow through placement with scan chains, its
+floorplan and scan check, and an early sign-off run on the placed database.
 
-Open: scan chain stitching, the clock tree against its insertion and skew
-targets, routing, GDS, the full sign-off run, the hand-off views, and RTL
-freeze. The cell count is more than twice the planned 33,000 at the smallest
-allowed transform word.
+Open: the clock tree against its insertion and skew targets (a designed
+trunk is in trial), routing, GDS, the full sign-off run, the hand-off views,
+and RTL freeze. The cell count is more than twice the planned 33,000 at the
+smallest allowed transform word.
 
 ## Using it
 
@@ -60,9 +62,10 @@ lock,design,bench,coverage,mutants`, takes the flow through global placement
 with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and holds the placement to the floorplan targets.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
-`make tables`, `make cases`, `scripts/check_latency.py` and
-`scripts/four_state.sh`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make final`, `make views`, `make signoff` (the whole sign-off from a clean
+checkout, hours), `make scan-sim`, `make picture`, `make tables`, `make cases`,
+`scripts/check_latency.py` and `scripts/four_state.sh`.
 
 ## Layout of the repository
 
