@@ -109,3 +109,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in_*", "scan_out_*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after global placement and adds their ports"
+
+# The kit's extra DRC rules take over an hour on a die of this size; they run at a release.
+[decks]
+extra_rules = false
