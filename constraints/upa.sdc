@@ -106,7 +106,13 @@ foreach port $scan_ports {
         set register [get_fanin -to $port -flat -startpoints_only]
         set way outputs
     }
-    set side [expr {[get_full_name $register] in $fabric_pins ? "fabric" : "core"}]
+    # a chain end can reach more than one pin once hold buffers are in, all on one clock
+    set side core
+    foreach pin $register {
+        if {[get_full_name $pin] in $fabric_pins} {
+            set side fabric
+        }
+    }
     lappend ${side}_scan_$way $port
 }
 

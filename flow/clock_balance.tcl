@@ -108,7 +108,7 @@ proc pad_pin {term pads} {
   set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
   for {set index 0} {$index < $pads} {incr index} {
     insert_buffer -load_pins $pin -buffer_cell $::env(UPA_CTS_PAD_BUFFER) \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_pad -net_name clk_pad
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_pad -net_name clk_pad_net
   }
 }
 

@@ -66,3 +66,30 @@ views:
 	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+
+# clock tree and transform stage balance at the slow corner, on a database from the tree on: the
+# routed one by default, with its extracted parasitics if there are any
+.PHONY: check-clock check-balance
+CHECK_STAGE ?= 6_final
+CHECK_ODB ?= $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+CHECK_SPEF ?= $(wildcard $(FLOW_RESULTS)/$(CHECK_STAGE).spef)
+
+check-clock:
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+	  openroad -no_splash -exit $(UPA_ROOT)/scripts/check_clock_tree.tcl
+
+check-balance:
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+	  openroad -no_splash -exit $(UPA_ROOT)/scripts/check_stage_balance.tcl
+
+# ECO on the routed database: repair on extracted delays, reroute the touched nets, and
+# stream the result again as a variant of its own
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(ECO_VARIANT)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(UPA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  UPA_ECO_SPEF=$(ECO_RESULTS)/6_final.spef
+	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds

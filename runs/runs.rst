@@ -54,3 +54,13 @@ Runs
      -
      -
      - first_route_attempt.rst
+   * - first routed layout
+     - cdda791
+     - GDS
+     - -3.96 (sign-off, func, slow)
+     - -284.7
+     - met
+     - 0
+     - 0 (router)
+     - 1,421,112
+     - first_routed.rst

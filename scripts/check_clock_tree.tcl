@@ -1,10 +1,10 @@
 set insertion_limit 2.7
 set skew_limit 0.6
 if {[info exists ::env(INSERTION_LIMIT_NS)] && $::env(INSERTION_LIMIT_NS) ne ""} {
-    set insertion_limit $::env(INSERTION_LIMIT_NS)
+  set insertion_limit $::env(INSERTION_LIMIT_NS)
 }
 if {[info exists ::env(SKEW_LIMIT_NS)] && $::env(SKEW_LIMIT_NS) ne ""} {
-    set skew_limit $::env(SKEW_LIMIT_NS)
+  set skew_limit $::env(SKEW_LIMIT_NS)
 }
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -15,136 +15,156 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] && $master ni $macros} {
-        lappend macros $master
-        read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $macros} {
+    lappend macros $master
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  }
 }
 
-# the constraints as committed, with the tree built
+# functional mode, with the tree built
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $root/constraints/upa.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-source $root/flow/clock_rc.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
 } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
+  source $root/flow/clock_rc.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 
-# sinks of clk: walk the nets from the port through buffers and inverters, by database names
+# pins on clk, from the port through buffers and inverters, and on through every clock gate
 set registers {}
 foreach pin [all_registers -clock_pins] {
-    set term [sta::sta_to_db_pin $pin]
-    dict set registers [[$term getInst] getName]/[[$term getMTerm] getName] 1
+  dict set registers [sta::sta_to_db_pin $pin] $pin
 }
 set sinks {}
 set seen {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen $net]} {
-        continue
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
     }
-    dict set seen $net 1
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
-            continue
-        }
-        set inst [$term getInst]
-        set name [$inst getName]/[[$term getMTerm] getName]
-        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-        set out [$inst getFirstOutput]
-        if {[[$inst getMaster] isBlock]} {
-            dict set sinks $name sram
-        } elseif {[dict exists $registers $name]} {
-            dict set sinks $name flop
-        } elseif {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
-            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend nets [$out getNet]
-            }
-        } else {
-            # anything else that passes the clock on is a clock gate, a sink in its own right
-            dict set sinks $name gate
-            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend nets [$out getNet]
-            }
-        }
+    set inst [$term getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    set out [$inst getFirstOutput]
+    if {[[$inst getMaster] isBlock]} {
+      dict set sinks $term sram
+    } elseif {[dict exists $registers $term]} {
+      dict set sinks $term flop
+    } elseif {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} {
+      dict set sinks $term gate
     }
+    if {![dict exists $registers $term] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend nets [$out getNet]
+    }
+  }
 }
 
 # every register, SRAM clock pins included, hangs on clk or hclk
 set missing {}
-foreach name [dict keys $registers] {
-    if {![dict exists $sinks $name] && "hclk" ni [lmap clock [get_property [sta::find_pin $name] clocks] {get_name $clock}]} {
-        lappend missing $name
-    }
+dict for {term pin} $registers {
+  if {![dict exists $sinks $term] && "hclk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend missing [get_full_name $pin]
+  }
 }
 
 # arrivals of the rising edge, late and early derates applied
 set arrivals {}
 set count {flop 0 gate 0 sram 0}
-dict for {name kind} $sinks {
-    set pin [sta::find_pin $name]
-    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-        lappend missing $name
-        continue
-    }
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $name $kind]
-    dict incr count $kind
+dict for {term kind} $sinks {
+  set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+  if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend missing [get_full_name $pin]
+    continue
+  }
+  lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+    [get_full_name $pin] $kind]
+  dict incr count $kind
 }
 if {![llength $arrivals]} {
-    puts "check-clock: no sink of clk is clocked"
-    exit 1
+  puts "check-clock: no sink of clk is clocked"
+  exit 1
+}
+# The limits hold over the sinks, registers and SRAM clock pins. A clock gate's pin is a node
+# of the tree in front of its own registers, so it is reported but not counted.
+set counted {}
+foreach arrival $arrivals {
+  if {[lindex $arrival 3] ne "gate"} {
+    lappend counted $arrival
+  }
 }
 set sum 0.0
-foreach arrival $arrivals {
-    set sum [expr {$sum + [lindex $arrival 0]}]
+foreach arrival $counted {
+  set sum [expr {$sum + [lindex $arrival 0]}]
 }
-set mean [expr {$sum / [llength $arrivals]}]
-set last [lindex [lsort -real -index 0 $arrivals] end]
-set first [lindex [lsort -real -index 1 $arrivals] 0]
+set mean [expr {$sum / [llength $counted]}]
+set last [lindex [lsort -real -index 0 $counted] end]
+set first [lindex [lsort -real -index 1 $counted] 0]
 set latest [lindex $last 0]
 set earliest [lindex $first 1]
 set skew [expr {$latest - $earliest}]
 
-puts "clock clk, slow corner 1.08 V 125 C, derates early 0.95 late 1.05, parasitics $parasitics"
-puts [format "sinks: %d registers, %d clock gates, %d SRAM clock pins, %d in all" \
-    [dict get $count flop] [dict get $count gate] [dict get $count sram] [llength $arrivals]]
-puts [format "mean arrival    %6.3f ns (late)" $mean]
-puts [format "earliest        %6.3f ns (early) %s" $earliest [lindex $first 2]]
-puts [format "latest          %6.3f ns (late)  %s" $latest [lindex $last 2]]
+puts "clock clk, func mode, slow corner 1.08 V 125 C, derates early 0.95 late 1.05, parasitics $parasitics"
+puts [format "sinks: %d registers and %d SRAM clock pins; %d clock gates on the way" \
+  [dict get $count flop] [dict get $count sram] [dict get $count gate]]
+puts [format "mean arrival   %6.3f ns (late)" $mean]
+puts [format "earliest       %6.3f ns (early)  %s" $earliest [lindex $first 2]]
+puts [format "latest         %6.3f ns (late)   %s" $latest [lindex $last 2]]
 foreach kind {flop gate sram} label {registers "clock gates" "SRAM pins"} {
-    set times {}
-    foreach arrival $arrivals {
-        if {[lindex $arrival 3] eq $kind} {
-            lappend times [lindex $arrival 0]
-        }
+  set late {}
+  set early {}
+  foreach arrival $arrivals {
+    if {[lindex $arrival 3] eq $kind} {
+      lappend late [lindex $arrival 0]
+      lappend early [lindex $arrival 1]
     }
-    if {[llength $times]} {
-        puts [format "  %-12s late %6.3f to %6.3f ns" $label [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
+  }
+  if {[llength $late]} {
+    puts [format "  %-12s early from %6.3f, late to %6.3f ns" $label \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+}
+
+# hclk beside, with no limit
+set fabric {}
+foreach pin [all_registers -clock_pins] {
+  if {"hclk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend fabric [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+if {[llength $fabric]} {
+  set late [lmap arrival $fabric {lindex $arrival 0}]
+  set early [lmap arrival $fabric {lindex $arrival 1}]
+  puts [format "clock hclk: %d registers, latest %.3f ns, skew %.3f ns" [llength $fabric] \
+    [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
 }
 
 set failures 0
 foreach name $missing {
-    puts "MISS sink not clocked by clk: $name"
-    incr failures
+  puts "MISS not clocked by clk: $name"
+  incr failures
 }
-foreach {label value limit} [list "insertion delay" $latest $insertion_limit "skew" $skew $skew_limit] {
-    set good [expr {$value <= $limit}]
-    puts [format "%s %s %.3f ns, limit %.3f ns" [expr {$good ? "ok  " : "MISS"}] $label $value $limit]
-    if {!$good} {
-        incr failures
-    }
+foreach {label value limit} [list "insertion delay" $latest $insertion_limit skew $skew $skew_limit] {
+  set good [expr {$value <= $limit}]
+  puts [format "%s %s %.3f ns, limit %.3f ns" [expr {$good ? "ok  " : "MISS"}] $label $value $limit]
+  if {!$good} {
+    incr failures
+  }
 }
 if {$failures} {
-    puts "check-clock: FAIL"
-    exit 1
+  puts "check-clock: FAIL"
+  exit 1
 }
 puts "check-clock: pass"
