@@ -56,7 +56,14 @@ foreach inst [$block getInsts] {
 puts "eco: $touched net wires removed for rerouting"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted long nets can break the antenna rules again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -88,7 +88,7 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(UPA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  UPA_ECO_SPEF=$(ECO_RESULTS)/6_final.spef
 	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef

@@ -54,6 +54,20 @@ modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the core's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_core_link_reset.stage1", "u_cdc.u_core_link_reset.q"]
+modes = ["func"]
+reason = "rst_n also clears the core side's copy of hresetn at once, together with the core logic that reads it, and is released in step with the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc.u_fabric_link_reset.stage1", "u_cdc.u_fabric_link_reset.q"]
+modes = ["func"]
+reason = "hresetn clears the fabric side's copy of rst_n at once, together with the slave that reads it, and is released in step with hclk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
 to = ["u_cdc.u_core_link_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
