@@ -64,3 +64,13 @@ Runs
      - 0 (router)
      - 1,421,112
      - first_routed.rst
+   * - first ECO round
+     - cdda791, ECO of ec5f5e5
+     - GDS
+     - -0.977 (sign-off, func, slow)
+     - -45.6
+     - +0.030
+     - 0
+     - 0 (router)
+     - 1,421,976
+     - first_eco.rst
