@@ -10,13 +10,14 @@ sum over each frame. A tracker steps each found modem's ranging offset after
 every frame, and a host reads the result pages over AHB-Lite on an
 asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
-<img src="runs/placed.png" alt="placed layout, SRAM column in red" width="240">
+<img src="runs/routed.png" alt="routed layout: cell density in blue, SRAM column in red" width="240">
 
 ## Targets and results
 
-The block is **not signed off**. It has been placed with its scan chains and
-taken through a designed clock tree; routing and the full sign-off run are
-in progress. Figures come from the commit named in each row's source.
+The block is **not signed off**. It has been routed to GDS and repaired by
+one ECO round, and the sign-off command has been run on that layout group by
+group; the misses below stand in `signoff/pending`. RTL freeze has not been
+declared. Figures come from the commit or run named in each row.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -24,13 +25,16 @@ in progress. Figures come from the commit named in each row's source.
 | latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | bench, `scripts/check_latency.py`, 770988f |
 | results bit-exact against the model | all runs | 9 of 9 runs | `signoff --only bench`, 770988f |
 | mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30, 20 of 20; 99.9% lines, 99.7% branches | `signoff --only coverage,mutants`, 770988f |
-| core clock, slow corner with OCV | 115 MHz (8.695 ns) | placed: worst slack +0.57 ns | runs/first_placement.rst, b3531fe |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not yet measured on a routed database | open |
-| fanout | at most 24 | not yet judged on a routed database | open |
-| stage balance | worst stage-boundary slacks within 1.0 ns | not yet measured | open |
-| floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 57.2% placed | doc/floorplan.rst, b3531fe |
+| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.977 ns in func (139 endpoints), -1.463 ns in shift | runs/first_eco.rst |
+| hold, both corners | at least 0 | +0.030 ns (fast) | runs/first_eco.rst |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.134 ns and 0.475 ns, routed and extracted | `make check-clock`, runs/first_routed.rst |
+| fanout, slew, capacitance | fanout at most 24, kit limits | 57 slew and 68 capacitance misses at the slow corner | sign-off electrical, runs/first_eco.rst |
+| stage balance | worst stage-boundary slacks within 1.0 ns | 4.30 ns spread | `make check-balance`, runs/first_routed.rst |
+| floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 65.0% routed | doc/floorplan.rst, runs/first_eco.rst |
 | scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk of 961 or 962 flops, 1 on hclk of 158), every chain shifts | `make scan-sim`, cdda791 |
-| static IR drop | at most 3% per rail | not yet analyzed | open |
+| static IR drop | at most 3% per rail | 0.09%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, runs/first_eco.rst |
+| routing | no violation, Metal1 to Metal5 | 0 router violations, no open or short; 8 antenna misses | sign-off routing and antenna, runs/first_eco.rst |
+| power | | 143.8 mW with the workload's activity | sign-off power, runs/first_eco.rst |
 | size | about 33,000 cells | 73,468 cells at FFT_WIDTH 13 | runs/first_synthesis.rst |
 
 ## What is closed and what is open
@@ -38,11 +42,17 @@ in progress. Figures come from the commit named in each row's source.
 Closed: the specification and interface description, the bit-exact
 reference model, the full-size RTL, the self-checking testbench (every run
 passes bit-exact), mutants and coverage, the constraints for both modes with
-every crossing listed, the flow through placement with scan chains, its
-floorplan and scan check, and an early sign-off run on the placed database.
+every crossing listed, scan chains and their shift simulation, a designed
+clock tree that meets its insertion and skew targets on the routed layout,
+the flow to GDS with an ECO stage, and the floorplan, placement and early
+sign-off checks in CI.
 
-Open: the clock tree against its insertion and skew targets (a designed
-trunk is in trial), routing, GDS, the full sign-off run, the hand-off views,
+Open: setup at the slow corner (the transform's slot enable is one net
+across all its stages, and host read-data nets detour round the SRAM
+column), slew and capacitance limits, the hclk clock-pin slew, antennas after
+the ECO, the stage balance (which needs the pipeline rebalanced in the RTL),
+the register comparison with the RTL on stage 5, gate-level simulation, DRC
+and LVS, the hand-off views, the IR drop with the chip's real feed points,
 and RTL freeze. The cell count is more than twice the planned 33,000 at the
 smallest allowed transform word.
 
@@ -63,7 +73,7 @@ with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and holds the placement to the floorplan targets.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make final`, `make views`, `make signoff` (the whole sign-off from a clean
+`make final`, `make eco`, `make check-clock`, `make check-balance`, `make views`, `make signoff` (the whole sign-off from a clean
 checkout, hours), `make scan-sim`, `make picture`, `make tables`, `make cases`,
 `scripts/check_latency.py` and `scripts/four_state.sh`.
 
