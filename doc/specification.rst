@@ -606,3 +606,13 @@ Resets
      - as above
 
 No reset raises an interrupt. Memory contents survive both resets.
+
+Floorplan and clocking
+----------------------
+
+The macro's outline, SRAM column, pin sides and power grid are derived in the
+floorplan document (Floorplan), and the structure and budget of the core
+clock tree in the clocking document (Clocking). The core is sized so that
+cells and macros fill 54% of it at 1.6:1, from the synthesized area, and the
+core clock must reach every register and SRAM clock pin within 2.7 ns with a
+skew of at most 0.6 ns at the slow corner.
