@@ -54,5 +54,7 @@ that the chip's own feed points will raise) passed. Antenna failed on 8
 rerouted nets, which led to antenna repair in the ECO stage. Equivalence with
 the synthesized netlist and size passed; the comparison with the RTL found
 208 registers of stage 5's imaginary flop delay that differ in its random
-runs, which is not yet explained. Gate-level simulation, DRC and LVS had not
-finished when this record was written.
+runs, which is not yet explained. DRC (the kit's main rules; the extra rules
+run at a release) passed with no marker in 1,171 s, and LVS passed 14 of 14
+items with the kit's SRAMs as black boxes. Gate-level simulation was not
+run.

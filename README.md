@@ -33,7 +33,7 @@ declared. Figures come from the commit or run named in each row.
 | floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 65.0% routed | doc/floorplan.rst, runs/first_eco.rst |
 | scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk of 961 or 962 flops, 1 on hclk of 158), every chain shifts | `make scan-sim`, cdda791 |
 | static IR drop | at most 3% per rail | 0.09%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, runs/first_eco.rst |
-| routing | no violation, Metal1 to Metal5 | 0 router violations, no open or short; 8 antenna misses | sign-off routing and antenna, runs/first_eco.rst |
+| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, no open or short; DRC and LVS pass; 8 antenna misses | sign-off routing, antenna, drc, lvs, runs/first_eco.rst |
 | power | | 143.8 mW with the workload's activity | sign-off power, runs/first_eco.rst |
 | size | about 33,000 cells | 73,468 cells at FFT_WIDTH 13 | runs/first_synthesis.rst |
 
@@ -51,8 +51,8 @@ Open: setup at the slow corner (the transform's slot enable is one net
 across all its stages, and host read-data nets detour round the SRAM
 column), slew and capacitance limits, the hclk clock-pin slew, antennas after
 the ECO, the stage balance (which needs the pipeline rebalanced in the RTL),
-the register comparison with the RTL on stage 5, gate-level simulation, DRC
-and LVS, the hand-off views, the IR drop with the chip's real feed points,
+the register comparison with the RTL on stage 5, gate-level simulation, the
+hand-off views, the IR drop with the chip's real feed points,
 and RTL freeze. The cell count is more than twice the planned 33,000 at the
 smallest allowed transform word.
 
