@@ -58,3 +58,40 @@ runs, which is not yet explained. DRC (the kit's main rules; the extra rules
 run at a release) passed with no marker in 1,171 s, and LVS passed 14 of 14
 items with the kit's SRAMs as black boxes. Gate-level simulation was not
 run.
+
+Second round
+------------
+
+The same stage, now with antenna repair after rerouting, was run once more on
+the first round's database (``make eco FLOW_VARIANT=base_eco``). Its repair
+saw +0.055 ns again on its own estimates and rerouted 35 nets; antenna repair
+then fixed the 8 nets left by the first round. The flow's final report read
+``wns max 0.00``, and the sign-off's own timing on the new database::
+
+    fail setup/func/slow_1p08V_125C: -0.49972 ns (at least 0), u_subcarrier/in_first$_DFF_PN0_/Q to u_modem_acc/u_table_ram/gen_512x32.u_macro/A_MEN; 97 of 20275 endpoints miss, by 20.47 ns in all
+    fail setup/shift/slow_1p08V_125C: -1.46 ns (at least 0), ahb_haddr[13] to u_ahb/ahb_hrdata[3]$_DFFE_PP_/D
+
+.. list-table:: Second round, sign-off's figures
+   :header-rows: 1
+
+   * - figure
+     - after the first round
+     - after the second round
+   * - worst setup slack, func, slow
+     - -0.977 ns (139 endpoints, -45.6 ns)
+     - -0.500 ns (97 endpoints, -20.5 ns)
+   * - slew and capacitance misses, slow corner
+     - 57 and 68 pins
+     - 55 and 65 pins
+   * - antenna
+     - 8 nets
+     - pass
+   * - routing, crossings
+     - pass
+     - pass
+
+The gap between the repair's own view and the extracted timing shows that the
+ECO's estimates for rerouted nets are too short; the next round should read
+the SPEF written after its own reroute, or repair the electrical limits on
+the extracted parasitics before the reroute. DRC and LVS were run on the
+first round's GDS, not on the second's.

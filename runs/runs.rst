@@ -74,3 +74,13 @@ Runs
      - 0 (router)
      - 1,421,976
      - first_eco.rst
+   * - second ECO round
+     - ECO of ec5f5e5
+     - GDS
+     - -0.500 (sign-off, func, slow)
+     - -20.5
+     - met
+     - 0
+     - 0 (router)
+     - 1,422,000 (about)
+     - first_eco.rst
