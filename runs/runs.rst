@@ -82,5 +82,5 @@ Runs
      - met
      - 0
      - 0 (router)
-     - 1,422,000 (about)
+     - 1,421,542
      - first_eco.rst
