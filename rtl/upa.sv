@@ -51,7 +51,7 @@ module upa
   logic setting_error;
 
   // front end to transform
-  logic                 fe_slot;
+  logic [FFT_SLOT_COPIES-1:0] fe_slot;
   logic                 fe_sample;
   logic                 fe_start;
   logic [FFT_WIDTH-1:0] fe_re;

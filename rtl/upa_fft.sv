@@ -5,7 +5,7 @@ module upa_fft
   input  logic                 rst_n,
   input  logic                 test_enable,
   input  logic                 test_mode,
-  input  logic                 fe_slot,
+  input  logic [FFT_SLOT_COPIES-1:0] fe_slot,
   input  logic                 fe_sample,
   input  logic                 fe_start,
   input  logic [FFT_WIDTH-1:0] fe_re,
@@ -19,9 +19,13 @@ module upa_fft
   output symbol_tag_t          fft_tag
 );
 
-  // The front end registers a copy of its slot bit for this unit, and every
-  // register here advances on it. The back end registers its own copy.
-  assign fft_slot = fe_slot;
+  // The front end registers a copy of its slot bit for each group of stages,
+  // which every register of the group advances on: stages 1 to 3 with the
+  // first twiddle multiplier, 4 to 6 with the second, 7 to 9 with the third,
+  // and 10 and 11. One copy for all of them was too wide a net (setup at the
+  // third twiddle multiplier's clock gate after routing). The back end
+  // registers its own copy of the last group's.
+  assign fft_slot = fe_slot[3];
 
   logic                        stage1_start;
   logic signed [FFT_WIDTH-1:0] stage1_re;
@@ -78,7 +82,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[0]),
     .in_start    (fe_start),
     .in_re       (fe_re),
     .in_im       (fe_im),
@@ -96,7 +100,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[0]),
     .in_start    (stage1_start),
     .in_re       (stage1_re),
     .in_im       (stage1_im),
@@ -114,7 +118,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[0]),
     .in_start    (stage2_start),
     .in_re       (stage2_re),
     .in_im       (stage2_im),
@@ -131,7 +135,7 @@ module upa_fft
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .slot        (fe_slot),
+    .slot        (fe_slot[0]),
     .in_start    (stage3_start),
     .in_re       (stage3_re),
     .in_im       (stage3_im),
@@ -148,7 +152,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[1]),
     .in_start    (twiddle3_start),
     .in_re       (twiddle3_re),
     .in_im       (twiddle3_im),
@@ -166,7 +170,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[1]),
     .in_start    (stage4_start),
     .in_re       (stage4_re),
     .in_im       (stage4_im),
@@ -184,7 +188,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[1]),
     .in_start    (stage5_start),
     .in_re       (stage5_re),
     .in_im       (stage5_im),
@@ -201,7 +205,7 @@ module upa_fft
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .slot        (fe_slot),
+    .slot        (fe_slot[1]),
     .in_start    (stage6_start),
     .in_re       (stage6_re),
     .in_im       (stage6_im),
@@ -218,7 +222,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[2]),
     .in_start    (twiddle6_start),
     .in_re       (twiddle6_re),
     .in_im       (twiddle6_im),
@@ -236,7 +240,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[2]),
     .in_start    (stage7_start),
     .in_re       (stage7_re),
     .in_im       (stage7_im),
@@ -254,7 +258,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[2]),
     .in_start    (stage8_start),
     .in_re       (stage8_re),
     .in_im       (stage8_im),
@@ -271,7 +275,7 @@ module upa_fft
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .slot        (fe_slot),
+    .slot        (fe_slot[2]),
     .in_start    (stage9_start),
     .in_re       (stage9_re),
     .in_im       (stage9_im),
@@ -288,7 +292,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[3]),
     .in_start    (twiddle9_start),
     .in_re       (twiddle9_re),
     .in_im       (twiddle9_im),
@@ -306,7 +310,7 @@ module upa_fft
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .test_mode   (test_mode),
-    .slot        (fe_slot),
+    .slot        (fe_slot[3]),
     .in_start    (stage10_start),
     .in_re       (stage10_re),
     .in_im       (stage10_im),
@@ -323,7 +327,8 @@ module upa_fft
   assign fft_im = stage11_im;
 
   // Two symbols can be in the transform at once, so tags wait in two
-  // entries. The read side turns to the next entry after the first bin.
+  // entries. The read side turns to the next entry after the first bin. They
+  // advance on the first group's copy of the slot bit.
   logic        tag_clk;
   logic        tag_write;
   logic        tag_read;
@@ -334,7 +339,7 @@ module upa_fft
 
   upa_clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (fe_slot),
+    .enable      (fe_slot[0]),
     .test_enable (test_enable),
     .gated_clk   (tag_clk)
   );
@@ -351,14 +356,14 @@ module upa_fft
 
   upa_clock_gate u_first_entry_gate (
     .clk         (clk),
-    .enable      (fe_slot & fe_start & ~tag_write),
+    .enable      (fe_slot[0] & fe_start & ~tag_write),
     .test_enable (test_enable),
     .gated_clk   (first_entry_clk)
   );
 
   upa_clock_gate u_second_entry_gate (
     .clk         (clk),
-    .enable      (fe_slot & fe_start & tag_write),
+    .enable      (fe_slot[0] & fe_start & tag_write),
     .test_enable (test_enable),
     .gated_clk   (second_entry_clk)
   );

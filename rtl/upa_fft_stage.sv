@@ -256,21 +256,32 @@ module upa_fft_stage
 
     assign delayed_re = write_phase ? odd_re : captured[W-1:0];
     assign delayed_im = write_phase ? odd_im : captured[2*W-1:W];
-  end else begin : gen_delay
-    logic signed [W-1:0] line_re [SPAN];
-    logic signed [W-1:0] line_im [SPAN];
+  end else if (SPAN > 1) begin : gen_delay
+    // Flop delay line, one packed vector per part with the newest word in the
+    // low bits. Packed vectors keep one register name per bit through
+    // synthesis, where an array of words was recoded as a memory and lost the
+    // tap and bit names that the register comparison with the RTL matches on.
+    logic [SPAN*W-1:0] line_re;
+    logic [SPAN*W-1:0] line_im;
 
     always_ff @(posedge stage_clk) begin
-      line_re[0] <= write_re;
-      line_im[0] <= write_im;
-      for (int tap = 1; tap < SPAN; tap++) begin
-        line_re[tap] <= line_re[tap-1];
-        line_im[tap] <= line_im[tap-1];
-      end
+      line_re <= {line_re[(SPAN-1)*W-1:0], write_re};
+      line_im <= {line_im[(SPAN-1)*W-1:0], write_im};
     end
 
-    assign delayed_re = line_re[SPAN-1];
-    assign delayed_im = line_im[SPAN-1];
+    assign delayed_re = line_re[SPAN*W-1 -: W];
+    assign delayed_im = line_im[SPAN*W-1 -: W];
+  end else begin : gen_delay
+    logic signed [W-1:0] line_re;
+    logic signed [W-1:0] line_im;
+
+    always_ff @(posedge stage_clk) begin
+      line_re <= write_re;
+      line_im <= write_im;
+    end
+
+    assign delayed_re = line_re;
+    assign delayed_im = line_im;
   end
 
   // butterfly

@@ -20,7 +20,7 @@ module upa_frontend
   input  logic [STEP_WIDTH-1:0]      step,
   input  logic [DEADBAND_WIDTH-1:0]  deadband,
 
-  output logic                       fe_slot,
+  output logic [FFT_SLOT_COPIES-1:0] fe_slot,
   output logic                       fe_sample,
   output logic                       fe_start,
   output logic [FFT_WIDTH-1:0]       fe_re,
@@ -57,20 +57,21 @@ module upa_frontend
     in_frame <= stb_frame;
   end
 
-  // the slot bit is registered once for this unit, once for the transform
-  // and once for the registers, and keep stops synthesis from merging them
-  logic slot_transform;
-  logic slot_registers;
+  // the slot bit is registered once for this unit, once for each group of
+  // transform stages and once for the registers, and keep stops synthesis from
+  // merging them
+  logic [FFT_SLOT_COPIES-1:0] slot_transform;
+  logic                       slot_registers;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 1'b0;
-      slot_transform <= 1'b0;
+      slot_transform <= '0;
       slot_registers <= 1'b0;
     end else begin
       slot <= smp_valid;
-      slot_transform <= smp_valid;
+      slot_transform <= {FFT_SLOT_COPIES{smp_valid}};
       slot_registers <= smp_valid;
     end
   end

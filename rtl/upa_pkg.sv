@@ -6,6 +6,8 @@ package upa_pkg;
   localparam int SAMPLE_WIDTH = 12;
   localparam int FFT_POINTS = 2048;
   localparam int FFT_STAGES = 11;
+  // registered copies of the slot bit for the transform, one per group of stages
+  localparam int FFT_SLOT_COPIES = 4;
   localparam int INPUT_SHIFT = FFT_WIDTH - 13;
 
   // window
