@@ -32,21 +32,30 @@ early: ci-place
 
 ci: generated model-test function early
 
-# the whole sign-off from a clean checkout: layout to GDS, views, the sign-off
-# command, then the project's own checks; every check runs even when one fails
+# the whole sign-off from a clean checkout: layout to GDS, the ECO rounds on the routed
+# database, views, the sign-off command, then the project's own checks; every check runs even
+# when one fails. The sign-off configuration names the ECO'd variant.
+SIGNOFF_VARIANT ?= base_eco
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/upa/$(SIGNOFF_VARIANT)
+
 own-checks:
 	status=0; \
 	$(PYTHON) scripts/check_latency.py || status=1; \
 	bash scripts/four_state.sh || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory check-clock || status=1; \
-	$(MAKE) --no-print-directory check-balance || status=1; \
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory check-clock FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-balance FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(SIGNOFF_RESULTS)/3_place.odb || status=1; \
 	exit $$status
 
-signoff: final views
+signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=base ECO_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -11,9 +11,10 @@ all of it from the netlist by query, in the scripts named below.
 Core size
 ---------
 
-The core is sized when the floorplan starts (``flow/core_area.tcl``), from the synthesized
-netlist, so that cells and macros fill 54% of it. Two corrections make the netlist's area that
-of the placed design:
+The outline was sized once, at RTL freeze (commit 1c383b2), from that commit's synthesized
+netlist, so that cells and macros fill 54% of the core, and is fixed since then as
+``CORE_AREA`` and ``DIE_AREA`` in ``flow/config.mk``. Two corrections make the netlist's area
+that of the placed design:
 
 * every flop counts at the area of its scan twin (``sg13g2_dfrbpq_1`` at 49.0 um\ :sup:`2`
   becomes ``sg13g2_sdfrbpq_1`` at 63.5 um\ :sup:`2`), because the scan flops are put in
@@ -23,7 +24,9 @@ of the placed design:
 With *A* the sum of both areas, the core width is sqrt(*A* / 0.54 / 1.6) and the height 1.6
 times the width. The width is rounded to the 0.48 um site and the height to the 3.78 um row.
 The die adds a margin of 20.16 um on every side, which holds the supply ring and is a whole
-number of tracks in both directions.
+number of tracks in both directions. ``flow/core_area.tcl`` still computes both figures when
+the floorplan starts and prints them in the floorplan log beside the fill of the frozen core,
+so that a later netlist shows how far it has moved from the outline.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -48,10 +51,29 @@ number of tracks in both directions.
      - 1.045 mm\ :sup:`2`
      - 0.82 mm\ :sup:`2`
      - 1,469.28 x 2,351.16 um
+   * - RTL freeze, 1c383b2
+     - 7,866
+     - 1.048 mm\ :sup:`2`
+     - 0.82 mm\ :sup:`2`
+     - 1,470.24 x 2,351.16 um
 
-The netlist at FFT_WIDTH 13 has 73,468 cells, of which about 4,050 are buffers, where about
-33,000 were planned. The core therefore grows with the netlist, and the utilization stays at
-54% when the floorplan starts. Timing repair during placement adds about three points.
+The frozen outline:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 1,470.24 x 2,351.16 um, 3,456,769 um\ :sup:`2`, from (20.16, 20.16) to (1,490.40, 2,371.32)
+   * - die
+     - 1,510.56 x 2,391.48 um, 3,612,474 um\ :sup:`2`
+   * - cells at scan area and macros
+     - 1,047,742 + 820,230 = 1,867,972 um\ :sup:`2`, 54.0% of the core
+
+The netlist at freeze has 73,491 cells, of which about 4,050 are buffers, where about
+33,000 were planned. Timing repair during placement adds about three points of utilization,
+and the clock tree, its gate copies and the ECO rounds about eight more by the routed database.
 
 Macro column
 ------------

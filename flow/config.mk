@@ -48,12 +48,17 @@ export REMOVE_ABC_BUFFERS = 1
 # meant as logic and flops; the largest, the window table, has 9,216 bits
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# floorplan
-export PRE_FLOORPLAN_TCL = $(UPA_FLOW)/core_area.tcl
-export POST_FLOORPLAN_TCL = $(UPA_FLOW)/scan_replace.tcl
+# floorplan, fixed at RTL freeze (commit 1c383b2): the frozen netlist's cells, flops at the
+# area of their scan twins, and macros came to 1,867,972 um2, which fill 54% of a core of
+# 1470.24 x 2351.16 um (aspect 1.599, on the site and row grid); the die adds a 20.16 um
+# margin on every side. core_area.tcl reports what the netlist at hand fills of this core.
 export UPA_UTILIZATION = 54
 export UPA_ASPECT = 1.6
 export UPA_CORE_MARGIN = 20.16
+export CORE_AREA = 20.16 20.16 1490.40 2371.32
+export DIE_AREA = 0 0 1510.56 2391.48
+export PRE_FLOORPLAN_TCL = $(UPA_FLOW)/core_area.tcl
+export POST_FLOORPLAN_TCL = $(UPA_FLOW)/scan_replace.tcl
 export MAKE_TRACKS = $(UPA_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(UPA_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -44,11 +44,14 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set height [expr {$row_height * round($width * $aspect / $row_height)}]
 
-set margin $::env(UPA_CORE_MARGIN)
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-
+# The outline is fixed in config.mk at RTL freeze; this reports what the netlist at hand fills
+# of it and what a core sized afresh at the same utilization and aspect would measure.
+set core [lmap value $::env(CORE_AREA) {expr {double($value)}}]
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
 puts [format "core size: %d flops at scan area, cells %.0f um2, macros %.0f um2" $flops $cell_area $macro_area]
-puts [format "core size: %.0f um2 at %.0f%%, %.2f x %.2f um, aspect %.3f" \
-  [expr {$width * $height}] [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
-  $width $height [expr {$height / $width}]]
+puts [format "core size: frozen core %.2f x %.2f um, %.0f um2, filled to %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core size: sized afresh at %.0f%% and %.2f:1 it would be %.2f x %.2f um" \
+  [expr {100.0 * $utilization}] $aspect $width $height]

@@ -1,15 +1,22 @@
+# One ECO round on the routed database: repair on extracted delays, legalize the new and
+# resized cells alone, reroute their nets. flow.mk runs the rounds, each after an extraction
+# in a session of its own, since the detailed router cannot read wires that extraction has
+# reordered in the same session (DRT-1010).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-# port budgets from the built tree, and the routed design's own parasitics
+# port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(UPA_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(UPA_ECO_SPEF)
-report_worst_slack -max
-report_tns
 
-# A net that has the name of a cell cannot be written as Verilog, so such nets get a suffix.
+# the wires of the database as extracted for this round (eco_extract.tcl), slow and fast
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
+}
+
+# A net that has the name of a cell cannot be written as Verilog, so such nets get a suffix
+# (after the parasitics are read, which name the nets as the database had them).
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -20,8 +27,20 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from cells"
 
-# remember where every cell stood, to find the nets that the repair touches
-set block [ord::get_db_block]
+proc upa_report {tag} {
+  puts "eco $tag: setup and hold, worst over both corners"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  puts "eco $tag: electrical"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1]
+set round $::env(UPA_ECO_ROUND)
+upa_report "round $round, before repair"
+
+# where every cell stood, to find what the repair touches
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -30,12 +49,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Routing showed weak gates on long routed nets that placement estimates missed, so the
-# electrical limits are mended first and setup and hold repaired on the extracted delays.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Routed long nets with weak drivers break the slew and capacitance limits first, so the
+# electrical limits are mended before setup and hold, all on the extracted delays. Nets that
+# the repair makes have no extracted wires until the next round, hence the margins.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# only new and resized cells are legalized; the rest stay where they are routed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # new, moved and resized cells get their nets routed again
 set touched 0
@@ -53,14 +87,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $touched net wires removed for rerouting"
+puts "eco round $round: $touched net wires removed for rerouting"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 
 # rerouted long nets can break the antenna rules again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas
   detailed_route {*}$route_args
 }

@@ -82,14 +82,27 @@ check-balance:
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
 	  openroad -no_splash -exit $(UPA_ROOT)/scripts/check_stage_balance.tcl
 
-# ECO on the routed database: repair on extracted delays, reroute the touched nets, and
-# stream the result again as a variant of its own
+# ECO on the routed database: rounds of extraction, repair on the extracted delays and
+# rerouting of the touched nets, then the result streamed again as a variant of its own
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/upa/$(ECO_VARIANT)
+ECO_ROUNDS ?= 2
+ECO_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 eco:
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(UPA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  UPA_ECO_SPEF=$(ECO_RESULTS)/6_final.spef
-	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/*.odb $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/6_final.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  UPA_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb UPA_ECO_SPEF=$(ECO_RESULTS)/6_eco_round$$round \
+	    UPA_TECH_LEF=$(ECO_TECH_LEF) UPA_RCX_RULES=$(ECO_RCX_RULES) \
+	    openroad -no_splash -exit $(UPA_ROOT)/flow/eco_extract.tcl > $(ECO_LOGS)/6_eco_extract_$$round.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/6_eco_extract_$$round.log; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(UPA_ROOT)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_$$round UPA_ECO_ROUND=$$round \
+	    UPA_ECO_SPEF=$(ECO_RESULTS)/6_eco_round$$round || exit 1; \
+	  rm -f $(ECO_RESULTS)/6_eco_round$${round}_*.spef; \
+	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds

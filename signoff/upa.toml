@@ -2,7 +2,7 @@ include = "signoff/upa.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/upa/base"
+results = "build/flow/results/ihp-sg13g2/upa/base_eco"
 final = "6_final"
 
 [files]
