@@ -10,7 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(UPA_SDC)
 set_propagated_clock [all_clocks]
 
-# the wires of the database as extracted for this round (eco_extract.tcl), slow and fast
+# Placement estimates first, then the wires of the database as extracted for this round
+# (eco_extract.tcl), slow and fast, over them: nets that the repair makes or changes are then
+# estimated from placement, where they would otherwise have no wire at all (EST-0027), and
+# long routed nets that the electrical repair buffers are buffered along their length.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
 }
@@ -49,6 +53,60 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A leaf buffer of the hclk tree that stands far from its registers drives a long clock wire
+# whose far end breaks the clock slew limit (8 hclk pins at 304 ps at the typical corner after
+# the first ECO rounds, with the leaf buffer 600 um from its registers). Such a buffer moves to
+# the middle of its registers; the clk tree, which is balanced by design, is left alone.
+set dbu [$block getDbUnitsPerMicron]
+set moved_clock 0
+set nets [list [[$block findBTerm hclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"
+        || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf [$output getNet]
+    lappend nets $leaf
+    set xs {}
+    set ys {}
+    set registers 1
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} {
+        set registers 0
+        break
+      }
+      set box [[$sink getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$registers || [llength $xs] == 0} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance > 100.0} {
+      puts [format "eco: hclk leaf buffer %s moved %.0f um to the middle of its %d registers" \
+        [$inst getName] $distance [llength $xs]]
+      $inst setLocation $cx $cy
+      incr moved_clock
+    }
+  }
+}
+puts "eco: $moved_clock hclk leaf buffers moved"
+
 # Routed long nets with weak drivers break the slew and capacitance limits first, so the
 # electrical limits are mended before setup and hold, all on the extracted delays. Nets that
 # the repair makes have no extracted wires until the next round, hence the margins.
@@ -61,7 +119,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
