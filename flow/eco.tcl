@@ -10,10 +10,16 @@ set ::clock_tree_built 1
 read_sdc $::env(UPA_SDC)
 set_propagated_clock [all_clocks]
 
-# Placement estimates first, then the wires of the database as extracted for this round
-# (eco_extract.tcl), slow and fast, over them: nets that the repair makes or changes are then
-# estimated from placement, where they would otherwise have no wire at all (EST-0027), and
-# long routed nets that the electrical repair buffers are buffered along their length.
+remove_fillers
+global_route -start_incremental
+
+# The incremental global route is opened first, then placement estimates, then the wires of
+# the database as extracted for this round (eco_extract.tcl), slow and fast, over them: nets
+# that the repair makes or changes are then estimated from placement, where they would
+# otherwise have no wire at all (EST-0027), and long routed nets that the electrical repair
+# buffers are buffered along their length. With the estimates made before the incremental
+# route was opened, repair_design stopped in the second round with EST-0104 (inconsistent
+# parasitics state).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
@@ -49,9 +55,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-remove_fillers
-global_route -start_incremental
 
 # A leaf buffer of the hclk tree that stands far from its registers drives a long clock wire
 # whose far end breaks the clock slew limit (8 hclk pins at 304 ps at the typical corner after
