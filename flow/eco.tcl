@@ -9,33 +9,10 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 read_sdc $::env(UPA_SDC)
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 remove_fillers
 global_route -start_incremental
-
-# The incremental global route is opened first, then placement estimates, then the wires of
-# the database as extracted for this round (eco_extract.tcl), slow and fast, over them: nets
-# that the repair makes or changes are then estimated from placement, where they would
-# otherwise have no wire at all (EST-0027), and long routed nets that the electrical repair
-# buffers are buffered along their length. With the estimates made before the incremental
-# route was opened, repair_design stopped in the second round with EST-0104 (inconsistent
-# parasitics state).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
-}
-
-# A net that has the name of a cell cannot be written as Verilog, so such nets get a suffix
-# (after the parasitics are read, which name the nets as the database had them).
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from cells"
 
 proc upa_report {tag} {
   puts "eco $tag: setup and hold, worst over both corners"
@@ -48,7 +25,6 @@ proc upa_report {tag} {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1]
 set round $::env(UPA_ECO_ROUND)
-upa_report "round $round, before repair"
 
 # where every cell stood, to find what the repair touches
 set before {}
@@ -110,6 +86,117 @@ while {[llength $nets]} {
 }
 puts "eco: $moved_clock hclk leaf buffers moved"
 
+# A buffer of either clock tree that drives more than the kit's fanout limit of 8 (one tap's
+# tree had a first buffer with 32 loads after the tree was built) gets copies of itself on
+# the same input net, each taking a group of at most 8 of its loads, grouped by place. The
+# loads keep the same number of buffers above them, so their arrivals change little.
+set fanout_limit 8
+set split_nets {}
+set split_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set split_before $split_count
+  foreach root {clk hclk} {
+    set nets [list [[$block findBTerm $root] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+          set output [[$term getInst] getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"
+              && ![[[$term getInst] getMaster] isBlock] && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {[llength $loads] <= $fanout_limit || $driver eq "NULL"
+          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      # groups of neighbouring loads: sorted west to east in columns, each column south to north
+      set placed {}
+      foreach term $loads {
+        lassign [$term getAvgXY] found x y
+        lappend placed [list $term $x $y]
+      }
+      set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+      set columns [expr {int(ceil(sqrt($groups)))}]
+      set per_column [expr {int(ceil([llength $placed] / double($columns)))}]
+      set placed [lsort -integer -index 1 $placed]
+      set ordered {}
+      for {set start 0} {$start < [llength $placed]} {incr start $per_column} {
+        lappend ordered {*}[lsort -integer -index 2 [lrange $placed $start [expr {$start + $per_column - 1}]]]
+      }
+      for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]]
+        set name "[$inst getName]_split$group"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split$group"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set xs {}
+        set ys {}
+        foreach member $members {
+          lassign $member term x y
+          $term disconnect
+          $term connect $copy_net
+          lappend xs $x
+          lappend ys $y
+        }
+        $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $copy setPlacementStatus PLACED
+        lappend split_nets $copy_net
+        incr split_count
+      }
+      lappend split_nets $net $input
+      puts [format "eco: clock buffer %s drove %d loads; %d copies take groups of at most %d" \
+        [$inst getName] [llength $loads] [expr {$groups - 1}] $fanout_limit]
+    }
+  }
+  if {$split_count == $split_before} {
+    break
+  }
+}
+puts "eco: $split_count clock buffer copies"
+
+# Placement estimates, then the wires of the database as extracted for this round
+# (eco_extract.tcl), slow and fast, over them: nets that the repair makes or changes are then
+# estimated from placement, where they would otherwise have no wire at all (EST-0027), and
+# long routed nets that the electrical repair buffers are buffered along their length. The
+# estimates come after the incremental global route is opened and after the clock edits above:
+# either edit made after them stopped repair_design with EST-0104 (inconsistent parasitics
+# state).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
+}
+
+# A net that has the name of a cell cannot be written as Verilog, so such nets get a suffix
+# (after the parasitics are read, which name the nets as the database had them).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from cells"
+
+upa_report "round $round, before repair"
+
 # Routed long nets with weak drivers break the slew and capacitance limits first, so the
 # electrical limits are mended before setup and hold, all on the extracted delays. Nets that
 # the repair makes have no extracted wires until the next round, hence the margins.
@@ -146,6 +233,13 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
+  }
+}
+# the split clock nets lost loads without their driver moving
+foreach net $split_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "eco round $round: $touched net wires removed for rerouting"
