@@ -84,3 +84,53 @@ Runs
      - 0 (router)
      - 1,421,542
      - first_eco.rst
+   * - freeze synthesis, clean checkout
+     - dbfc03e (RTL 1c383b2)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,796,445 with macros, 73,491 cells
+     - freeze_run.rst
+   * - freeze run, global route
+     - dbfc03e
+     - global route
+     - -0.30
+     - -3.21
+     - met
+     - 0
+     -
+     - 1,431,740 cells
+     - freeze_run.rst
+   * - freeze run, routed
+     - dbfc03e
+     - GDS
+     - -3.02 (flow's extraction)
+     - -135.42
+     - -0.106
+     - 0
+     - 0 (router)
+     - 1,431,870 cells
+     - freeze_run.rst
+   * - freeze run, ECO round 1
+     - dbfc03e
+     - routed ECO
+     - -1.39 (ECO's extraction)
+     - -14.52
+     - +0.03
+     - 0
+     - 0 (router)
+     -
+     - freeze_run.rst
+   * - freeze run, ECO round 2
+     - dbfc03e
+     - failed in repair (GRT-0703)
+     -
+     -
+     -
+     -
+     -
+     -
+     - freeze_run.rst

@@ -14,10 +14,15 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **not signed off**. It has been routed to GDS and repaired by
-two ECO rounds, and the sign-off command has been run on that layout group by
-group; the misses below stand in `signoff/pending`. RTL freeze has not been
-declared. Figures come from the commit or run named in each row.
+The block is **not signed off**. RTL freeze is declared at commit
+1c383b2. The outline was fixed then so that cells and macros fill 54% of the
+core at 1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um
+(3,612,474 um2). The full run of `make signoff` on a clean checkout of
+dbfc03e (runs/freeze_run.rst) routed the frozen design to GDS with one ECO
+round; its second ECO round stopped with an error, and the sign-off command
+on that database had not completed when these figures were written. Rows
+marked with an older commit come from the layout before freeze. Every miss
+stands in `signoff/pending`.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -25,17 +30,17 @@ declared. Figures come from the commit or run named in each row.
 | latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | bench, `scripts/check_latency.py`, 770988f |
 | results bit-exact against the model | all runs | 9 of 9 runs | `signoff --only bench`, 770988f |
 | mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30, 20 of 20; 99.9% lines, 99.7% branches | `signoff --only coverage,mutants`, 770988f |
-| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.500 ns in func (97 endpoints), -1.46 ns in shift, after two ECO rounds | runs/first_eco.rst |
-| hold, both corners | at least 0 | +0.030 ns (fast) | runs/first_eco.rst |
+| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -1.39 ns after one ECO round (ECO's own extraction, both corners), freeze run; -0.500 ns in func and -1.46 ns in shift by sign-off before freeze | runs/freeze_run.rst (dbfc03e), runs/first_eco.rst |
+| hold, both corners | at least 0 | +0.03 ns after one ECO round (ECO's own extraction), freeze run | runs/freeze_run.rst, dbfc03e |
 | clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.134 ns and 0.475 ns, routed and extracted | `make check-clock`, runs/first_routed.rst |
 | fanout, slew, capacitance | fanout at most 24, kit limits | 55 slew and 65 capacitance misses at the slow corner | sign-off electrical, runs/first_eco.rst |
 | stage balance | worst stage-boundary slacks within 1.0 ns | 4.30 ns spread | `make check-balance`, runs/first_routed.rst |
-| floorplan | 1.6:1, 54% at RTL freeze | 1469.28 x 2351.16 um core, 54% at floorplan, 65.0% routed | doc/floorplan.rst, runs/first_eco.rst |
+| floorplan | 1.6:1, 54% at RTL freeze | core 1470.24 x 2351.16 um, 54.0% at freeze, 54.4% of cells and 65.3% with macros routed | doc/floorplan.rst, runs/freeze_run.rst (dbfc03e) |
 | scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk of 961 or 962 flops, 1 on hclk of 158), every chain shifts | `make scan-sim`, cdda791 |
 | static IR drop | at most 3% per rail | 0.09%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, runs/first_eco.rst |
 | routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, no open or short, antennas clean after the second ECO round; DRC and LVS pass (first round) | sign-off routing, antenna, drc, lvs, runs/first_eco.rst |
 | power | | 143.8 mW with the workload's activity | sign-off power, runs/first_eco.rst |
-| size | about 33,000 cells | 73,468 cells at FFT_WIDTH 13 | runs/first_synthesis.rst |
+| size | about 33,000 cells | 73,491 cells at FFT_WIDTH 13 (freeze), 95,952 routed with tree, scan and repair | runs/freeze_run.rst, dbfc03e |
 
 ## What is closed and what is open
 
@@ -44,16 +49,15 @@ reference model, the full-size RTL, the self-checking testbench (every run
 passes bit-exact), mutants and coverage, the constraints for both modes with
 every crossing listed, scan chains and their shift simulation, a designed
 clock tree that meets its insertion and skew targets on the routed layout,
-the flow to GDS with an ECO stage, and the floorplan, placement and early
-sign-off checks in CI.
+the flow to GDS with an ECO stage, the floorplan, placement and early
+sign-off checks in CI, and RTL freeze with the outline fixed at 54%.
 
-Open: setup at the slow corner (the transform's slot enable is one net
-across all its stages, and host read-data nets detour round the SRAM
-column), slew and capacitance limits, the hclk clock-pin slew, the stage balance (which needs the pipeline rebalanced in the RTL),
-the register comparison with the RTL on stage 5, gate-level simulation, the
-hand-off views, the IR drop with the chip's real feed points,
-and RTL freeze. The cell count is more than twice the planned 33,000 at the
-smallest allowed transform word.
+Open: setup at the slow corner, slew and capacitance limits, the hclk
+clock-pin slew, the stage balance (which needs the pipeline rebalanced in the
+RTL), the second ECO round (GRT-0703 in repair), the sign-off run on the
+frozen layout, gate-level simulation, the IR drop with the chip's real feed
+points, and sign-off as a whole. The cell count is more than twice the
+planned 33,000 at the smallest allowed transform word.
 
 ## Using it
 
