@@ -19,8 +19,12 @@ The block is **not signed off**. RTL freeze is declared at commit
 core at 1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um
 (3,612,474 um2). The full run of `make signoff` on a clean checkout of
 dbfc03e (runs/freeze_run.rst) routed the frozen design to GDS with one ECO
-round; its second ECO round stopped with an error, and the sign-off command
-on that database had not completed when these figures were written. Rows
+round; its second ECO round stopped with an error. The sign-off command on
+that database gave SIGNOFF FAIL with 24 groups passed (DRC, LVS, gate-level
+simulation, equivalence, crossings, routing and IR drop among them), setup
+in func at -1.391 ns and slew and capacitance open; the stage balance
+script failed at a 3.634 ns spread, and the clock, latency, four-state, scan
+and floorplan scripts passed. Rows
 marked with an older commit come from the layout before freeze. Every miss
 stands in `signoff/pending`.
 
