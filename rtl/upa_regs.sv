@@ -81,6 +81,9 @@ module upa_regs
   logic                     register_write;
   logic [3:0]               register_index;
   logic [31:0]              register_read_data;
+  logic                     read_push;
+  logic                     read_error;
+  logic [63:0]              read_data;
 
   logic                     symbol_error_flag;
   logic                     frame_error_flag;
@@ -143,19 +146,36 @@ module upa_regs
   assign offset_modem = access_address[5:0];
 
   // response, for reads and bank word writes
-  assign response_push = access_done & (!access_write | bank_access);
-  assign response_error = (bank_access & bank_error) | (table_access & table_error);
-  assign response_data[63:32] = bank_read_data[63:32];
+  assign read_push = access_done & (!access_write | bank_access);
+  assign read_error = (bank_access & bank_error) | (table_access & table_error);
+  assign read_data[63:32] = bank_read_data[63:32];
 
   always_comb begin
     if (bank_access) begin
-      response_data[31:0] = access_address[0] ? bank_read_data[63:32] : bank_read_data[31:0];
+      read_data[31:0] = access_address[0] ? bank_read_data[63:32] : bank_read_data[31:0];
     end else if (table_access) begin
-      response_data[31:0] = table_read_data;
+      read_data[31:0] = table_read_data;
     end else if (offset_access) begin
-      response_data[31:0] = {{(32 - OFFSET_WIDTH){1'b0}}, offset_value};
+      read_data[31:0] = {{(32 - OFFSET_WIDTH){1'b0}}, offset_value};
     end else begin
-      response_data[31:0] = register_read_data;
+      read_data[31:0] = register_read_data;
+    end
+  end
+
+  // The response is registered before the response fifo. The read multiplexers and the fifo
+  // lie on opposite sides of the SRAM column, and the path between them missed setup by 1.4 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_push <= 1'b0;
+    end else begin
+      response_push <= read_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      response_error <= read_error;
+      response_data <= read_data;
     end
   end
 
