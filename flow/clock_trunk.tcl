@@ -167,6 +167,11 @@ foreach term [inputs $clock] {
   }
 }
 
+# Two copies placed on the same point made the builder drop one of them as a sink, which left
+# its clock pin unconnected (u_fft/u_second_entry_gate/u_cell_17), so the copies are legalized
+# before the tree is built.
+detailed_placement
+
 # how far east each region's sinks reach
 set reach {}
 foreach term [concat $flops $gates $srams] {

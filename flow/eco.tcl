@@ -201,6 +201,59 @@ upa_report "round $round, before repair"
 # electrical limits are mended before setup and hold, all on the extracted delays. Nets that
 # the repair makes have no extracted wires until the next round, hence the margins.
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design sizes its buffering on placement estimates, so a net whose routed wire runs
+# round the SRAM column can stay over the limits behind a weak driver (u_regs/_1955_/D at
+# 5.4 ns against 2.51 ns after the freeze run's first round). Each net still over the slew or
+# capacitance limit on its extracted wires gets a strong buffer beside its driver, or beside
+# the load where the load is an SRAM pin.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+set electrical [sta::redirect_string_end]
+set drive_nets {}
+set drive_loads {}
+foreach line [split $electrical "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    puts "eco: no pin $pin_name in the design"
+    exit 1
+  }
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+    dict set drive_loads $pin_name $pin
+  } else {
+    dict set drive_nets [get_full_name $net] $net
+  }
+}
+
+set drive_count 0
+dict for {net_name net} $drive_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+  incr drive_count
+}
+dict for {pin_name pin} $drive_loads {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_drive_$drive_count -net_name eco_drive_net_$drive_count
+  incr drive_count
+}
+puts "eco: $drive_count strong buffers on nets over the electrical limits"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
