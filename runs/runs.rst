@@ -134,3 +134,23 @@ Runs
      -
      -
      - freeze_run.rst
+   * - clean run, routed
+     - e8e0ded
+     - GDS
+     - -3.04 (flow's extraction)
+     - -140.89
+     -
+     - 0
+     - 0 (router)
+     - 1,433,717 (sign-off)
+     - clean_run.rst
+   * - clean run, ECO round 1
+     - e8e0ded
+     - GDS, sign-off
+     - -1.127 (sign-off, func, slow)
+     - -12.63
+     - +0.059
+     - 0
+     - 0 (DRC deck)
+     - 1,433,717
+     - clean_run.rst
