@@ -206,10 +206,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # round the SRAM column can stay over the limits behind a weak driver (u_regs/_1955_/D at
 # 5.4 ns against 2.51 ns after the freeze run's first round). Each net still over the slew or
 # capacitance limit on its extracted wires gets a strong buffer beside its driver, or beside
-# the load where the load is an SRAM pin.
+# the load where the load is an SRAM pin. Nets within a fifth of the limits are taken too,
+# because rerouting beside them can push them over (u_modem_acc/s10_newer went from within
+# the limit to 378 fF after the round that first had this step).
+set_max_transition 2.0 [current_design]
+set_max_capacitance 0.24 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -no_line_splits
 set electrical [sta::redirect_string_end]
+set_max_transition 100 [current_design]
+set_max_capacitance 100 [current_design]
 set drive_nets {}
 set drive_loads {}
 foreach line [split $electrical "\n"] {
