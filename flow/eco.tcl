@@ -26,10 +26,47 @@ proc upa_report {tag} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 1 -verbose 1]
 set round $::env(UPA_ECO_ROUND)
 
+# where a cell stands, what it is and which net each of its pins takes
+proc upa_cell_state {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getId]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+
+# Nets of new, moved, resized or reconnected cells lose their wires, to be routed again. The
+# incremental global route stopped with GRT-0703 (no routed segment at a pin) when repair
+# started on nets that insert_buffer had changed with their old wires still in place.
+proc upa_unroute_changed {block before extra_nets} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [upa_cell_state $inst]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  foreach net $extra_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # where every cell stood, to find what the repair touches
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [upa_cell_state $inst]
 }
 
 # A leaf buffer of the hclk tree that stands far from its registers drives a long clock wire
@@ -259,8 +296,12 @@ dict for {pin_name pin} $drive_loads {
   incr drive_count
 }
 puts "eco: $drive_count strong buffers on nets over the electrical limits"
+set touched [upa_unroute_changed $block $before $split_nets]
+puts "eco round $round: $touched net wires removed ahead of timing repair"
 
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# pin swaps and buffer removal reconnect nets without moving a cell; they are left out, so that
+# every changed net belongs to a new, moved or resized cell
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells are legalized; the rest stay where they are routed
@@ -268,7 +309,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      && [dict get $before $name] eq [upa_cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -278,29 +319,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# new, moved and resized cells get their nets routed again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
 # the split clock nets lost loads without their driver moving
-foreach net $split_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
+set touched [upa_unroute_changed $block $before $split_nets]
 puts "eco round $round: $touched net wires removed for rerouting"
 
 global_route -end_incremental
