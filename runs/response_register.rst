@@ -99,4 +99,7 @@ The step cleared every slew miss, but the worst setup path moved to
 the flop's output net carried 378 fF, which had not been over the limit
 before the round. More hold buffers were also put in (39 against 19), since
 the strong drivers made short paths shorter. The step now also takes nets
-within a fifth of either limit.
+within a fifth of either limit. A trial of that version on the same database
+(249 buffers) did not finish: the script it was reading was edited while it
+ran, and it stopped with a Tcl error in its last lines. It was not repeated
+on this database.

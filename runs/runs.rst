@@ -154,3 +154,53 @@ Runs
      - 0 (DRC deck)
      - 1,433,717
      - clean_run.rst
+   * - registered response, routed
+     - e596c54
+     - GDS
+     - -0.74 (flow's extraction)
+     - -17.33
+     -
+     - 0
+     - 0 (router)
+     -
+     - response_register.rst
+   * - registered response, ECO round 1
+     - e596c54
+     - GDS, sign-off (failed on a dropped clock sink)
+     - -0.363 (sign-off, func, slow)
+     -
+     - +0.052
+     - 0
+     - 0 (DRC deck)
+     - 1,428,160
+     - response_register.rst
+   * - registered response, ECO with strong buffers
+     - e596c54 routed, 69cf977 ECO
+     - routed ECO, slack and electrical only
+     - -1.606 (sign-off, func, slow)
+     - -30.9
+     -
+     - 0
+     - 0 (router)
+     -
+     - response_register.rst
+   * - gate copies legalized, routed
+     - 69cf977
+     - GDS; its own ECO stopped with GRT-0703
+     - -0.77 (flow's extraction)
+     - -16.40
+     -
+     - 0
+     - 0 (router)
+     -
+     - eco_rework.rst
+   * - gate copies legalized, ECO of 9e47940
+     - 69cf977 routed, 9e47940 ECO
+     - GDS, sign-off
+     - -0.196 (sign-off, func, slow)
+     - -2.355
+     - +0.046
+     - 0
+     - 0 (DRC deck)
+     - 1,433,470
+     - eco_rework.rst
