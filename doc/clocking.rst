@@ -74,6 +74,9 @@ Before the tree is built, each gate is therefore cloned so that every copy drive
 within 30 um (half perimeter) of each other. A copy takes the original's enable and test
 enable and stands in the middle of its registers. Its pin then leads them by 0.14 to 0.24 ns.
 The copies are named after the original with a suffix (``u_fft/u_stage5/u_slot_gate/u_cell_12``).
+The copies are legalized before the tree is built. Two copies left on the same point made the
+builder drop one of them as a sink, with its clock pin unconnected, and the flow now stops after
+the tree if any register, SRAM or clock gate has no clock net.
 
 The 128 gates become 3,963 (``u_fft/u_stage5/u_slot_gate`` alone 695), and their enables fan out
 as widely. ``repair_design`` buffers them after the tree, before timing repair.

@@ -79,9 +79,6 @@ module upa_regs
   logic                     table_access;
   logic                     access_done;
   logic                     register_write;
-  logic                     settings_write;
-  logic [3:0]               settings_index;
-  logic [23:0]              settings_data;
   logic [3:0]               register_index;
   logic [31:0]              register_read_data;
   logic                     read_push;
@@ -201,24 +198,6 @@ module upa_regs
   // settings
   assign register_write = access_active & access_write & register_access;
 
-  // A settings write lands one cycle after its access, from registers of its own. The settings
-  // are placed beside the units that read them, and the address decode could not reach them in
-  // one cycle (0.36 ns short at the slow corner).
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settings_write <= 1'b0;
-    end else begin
-      settings_write <= register_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (register_write) begin
-      settings_index <= register_index;
-      settings_data <= access_data;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
@@ -228,22 +207,22 @@ module upa_regs
       threshold <= '0;
       step <= '0;
       deadband <= '0;
-    end else if (settings_write) begin
-      case (settings_index)
-        CTRL: enable <= settings_data[0];
-        PREFIX: prefix <= settings_data[PREFIX_WIDTH-1:0];
-        ROLLOFF: rolloff <= settings_data[2:0];
-        SYMBOLS: symbols <= settings_data[SYMBOLS_WIDTH-1:0];
-        THRESHOLD: threshold <= settings_data[THRESHOLD_WIDTH-1:0];
-        STEP: step <= settings_data[STEP_WIDTH-1:0];
-        DEADBAND: deadband <= settings_data[DEADBAND_WIDTH-1:0];
+    end else if (register_write) begin
+      case (register_index)
+        CTRL: enable <= access_data[0];
+        PREFIX: prefix <= access_data[PREFIX_WIDTH-1:0];
+        ROLLOFF: rolloff <= access_data[2:0];
+        SYMBOLS: symbols <= access_data[SYMBOLS_WIDTH-1:0];
+        THRESHOLD: threshold <= access_data[THRESHOLD_WIDTH-1:0];
+        STEP: step <= access_data[STEP_WIDTH-1:0];
+        DEADBAND: deadband <= access_data[DEADBAND_WIDTH-1:0];
         default: ;
       endcase
     end
   end
 
   // status
-  assign error_clear = (settings_write & (settings_index == STATUS)) ? settings_data[10:8] : 3'd0;
+  assign error_clear = (register_write & (register_index == STATUS)) ? access_data[10:8] : 3'd0;
   assign busy = frames_in_flight != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

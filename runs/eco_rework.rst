@@ -83,3 +83,47 @@ The one clock pin over its slew limit, ``u_ahb/ahb_hrdata[27]`` on the hclk
 leaf ``clkbuf_5_27__f_hclk``, is the far one of that leaf's five registers,
 443 um from the buffer (Manhattan), where the other four are within 115 um. The
 tree was the same before the ECO. It is listed in signoff/pending.
+
+Settings writes registered
+--------------------------
+
+Commit f43a16e registered the settings writes in ``u_regs``, for the path
+that missed by 0.363 ns in the run of e596c54 (``u_regs/access_address[11]``
+to ``u_regs/prefix[4]``). ``make signoff`` on a clean checkout of f43a16e
+was brought to 9e47940 (``flow/eco.tcl`` alone) before its ECO began, so it
+ran the same ECO as above. Its layout came out worse at every stage after
+global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 69cf977 layout, 9e47940 ECO
+     - f43a16e layout, 9e47940 ECO
+   * - global route, WNS / TNS
+     - -0.07 / -0.07 ns
+     - -0.06 / -0.41 ns
+   * - routed, flow's extraction, WNS / TNS
+     - -0.77 / -16.40 ns
+     - -2.24 / -842.45 ns
+   * - ECO input, ECO's extraction
+     - -1.41 / -102.78 ns
+     - -3.24 / -1998.49 ns
+   * - sign-off setup, func, slow
+     - -0.196 ns, 30 endpoints
+     - -2.290 ns, 383 endpoints, 175.7 ns in all
+   * - sign-off hold
+     - +0.046 ns
+     - -0.130 ns at the fast corner (7 hclk endpoints)
+   * - slew and capacitance misses, slow corner
+     - 7 and 1
+     - 17 and 5
+
+Its worst path runs from ``u_frontend/position[0]`` to the window's
+``stage1_difference[11]`` through repair buffers of the smallest size that
+drive 351 and 365 fF with 2.2 ns slews, behind an ECO strong buffer
+(``eco_drive_7031968``, 320 fF). The settings path itself was not among the
+misses of the 69cf977 layout. The change was reverted, so that the
+repository builds the best routed database, and the slow corner's spread
+between layouts of nearly the same netlist is itself an open question for
+the next runs.

@@ -204,3 +204,13 @@ Runs
      - 0 (DRC deck)
      - 1,433,470
      - eco_rework.rst
+   * - settings writes registered, ECO of 9e47940
+     - f43a16e routed, 9e47940 ECO
+     - GDS, sign-off
+     - -2.290 (sign-off, func, slow)
+     - -175.7
+     - -0.130
+     - 0
+     - 0 (DRC deck)
+     -
+     - eco_rework.rst

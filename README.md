@@ -17,51 +17,60 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 The block is **not signed off**. RTL freeze is declared at commit
 1c383b2. The outline was fixed then so that cells and macros fill 54% of the
 core at 1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um
-(3,612,474 um2). The full run of `make signoff` on a clean checkout of
-dbfc03e (runs/freeze_run.rst) routed the frozen design to GDS with one ECO
-round; its second ECO round stopped with an error. The sign-off command on
-that database gave SIGNOFF FAIL with 24 groups passed (DRC, LVS, gate-level
-simulation, equivalence, crossings, routing and IR drop among them), setup
-in func at -1.391 ns and slew and capacitance open; the stage balance
-script failed at a 3.634 ns spread, and the clock, latency, four-state, scan
-and floorplan scripts passed. Rows
-marked with an older commit come from the layout before freeze. Every miss
-stands in `signoff/pending`.
+(3,612,474 um2). After freeze, the host response was registered ahead of its
+FIFO (e596c54), for a setup miss that the sign-off reported on the host read
+path.
+
+`make signoff` on a clean checkout of e8e0ded (freeze RTL) ran to its end in
+1 h 51 min (runs/clean_run.rst): SIGNOFF OPEN, setup at -1.127 ns. The best
+routed database so far is the layout of 69cf977 with the ECO of 9e47940,
+which the current commit rebuilds (runs/eco_rework.rst). The sign-off
+command on it gave SIGNOFF FAIL with 25 groups passed (DRC, LVS, gate-level
+simulation, equivalence, crossings, antennas, routing and IR drop among
+them), setup at -0.196 ns, 7 slew and 1 capacitance misses, and one hclk
+clock pin over its slew limit, which was not yet listed as pending then and
+reads OPEN now that it is. The stage balance script failed at a
+3.620 ns spread, and the clock, latency, four-state, scan and floorplan
+scripts passed. Figures below come from that run unless a row names
+another. Every miss stands in `signoff/pending`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload, `signoff --only bench`, 770988f |
-| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | bench, `scripts/check_latency.py`, 770988f |
-| results bit-exact against the model | all runs | 9 of 9 runs | `signoff --only bench`, 770988f |
-| mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30, 20 of 20; 99.9% lines, 99.7% branches | `signoff --only coverage,mutants`, 770988f |
-| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -1.39 ns after one ECO round (ECO's own extraction, both corners), freeze run; -0.500 ns in func and -1.46 ns in shift by sign-off before freeze | runs/freeze_run.rst (dbfc03e), runs/first_eco.rst |
-| hold, both corners | at least 0 | +0.03 ns after one ECO round (ECO's own extraction), freeze run | runs/freeze_run.rst, dbfc03e |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.134 ns and 0.475 ns, routed and extracted | `make check-clock`, runs/first_routed.rst |
-| fanout, slew, capacitance | fanout at most 24, kit limits | 55 slew and 65 capacitance misses at the slow corner | sign-off electrical, runs/first_eco.rst |
-| stage balance | worst stage-boundary slacks within 1.0 ns | 4.30 ns spread | `make check-balance`, runs/first_routed.rst |
-| floorplan | 1.6:1, 54% at RTL freeze | core 1470.24 x 2351.16 um, 54.0% at freeze, 54.4% of cells and 65.3% with macros routed | doc/floorplan.rst, runs/freeze_run.rst (dbfc03e) |
-| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk of 961 or 962 flops, 1 on hclk of 158), every chain shifts | `make scan-sim`, cdda791 |
-| static IR drop | at most 3% per rail | 0.09%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, runs/first_eco.rst |
-| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, no open or short, antennas clean after the second ECO round; DRC and LVS pass (first round) | sign-off routing, antenna, drc, lvs, runs/first_eco.rst |
-| power | | 143.8 mW with the workload's activity | sign-off power, runs/first_eco.rst |
-| size | about 33,000 cells | 73,491 cells at FFT_WIDTH 13 (freeze), 95,952 routed with tree, scan and repair | runs/freeze_run.rst, dbfc03e |
+| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload, sign-off run of 69cf977 |
+| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | `scripts/check_latency.py`, 69cf977 |
+| results bit-exact against the model | all runs | 13 of 13 bench items, 18 of 18 gate-level items | sign-off bench and gatesim, 69cf977 |
+| mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30 caught (and 1 equivalent), 20 of 20; 99.9% lines, 99.7% branches | sign-off mutants and coverage, 69cf977 |
+| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.196 ns, 30 of 20,352 endpoints (func); -1.127 ns at freeze RTL | sign-off slack, runs/eco_rework.rst (69cf977, 9e47940), runs/clean_run.rst (e8e0ded) |
+| hold, both corners | at least 0 | +0.046 ns | sign-off slack, 69cf977 |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.154 ns and 0.505 ns, routed and extracted | `make check-clock`, 69cf977 |
+| clock pin slew | kit limits | 1 hclk pin at 184 ps against 150 ps (typical corner) | sign-off clocks, 69cf977 |
+| fanout, slew, capacitance | fanout at most 24, kit limits | fanout met; 7 slew and 1 capacitance misses at the slow corner, none at the fast | sign-off electrical, 69cf977 |
+| stage balance | worst stage-boundary slacks within 1.0 ns | 3.620 ns spread (u_twiddle3 0.544 ns, u_stage9 4.164 ns) | `make check-balance`, 69cf977 |
+| floorplan | 1.6:1, 54% at RTL freeze | core 1470.24 x 2351.16 um, 54.0% at freeze, 57.7% placed, 65.3% with macros routed | `make check-floorplan`, 69cf977 |
+| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk, 1 on hclk of 158), every chain shifts on the final netlist | `make scan-sim`, 69cf977 |
+| static IR drop | at most 3% per rail | 0.10%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, 69cf977 |
+| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, antennas clean, DRC and LVS pass | sign-off routing, antenna, drc, lvs, 69cf977 |
+| power | | 143.0 mW with the workload's activity | sign-off power, 69cf977 |
+| size | about 33,000 cells | 73,568 cells at FFT_WIDTH 13, 96,213 placed with tree, scan and repair | sign-off size, 69cf977 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the bit-exact
 reference model, the full-size RTL, the self-checking testbench (every run
-passes bit-exact), mutants and coverage, the constraints for both modes with
-every crossing listed, scan chains and their shift simulation, a designed
-clock tree that meets its insertion and skew targets on the routed layout,
-the flow to GDS with an ECO stage, the floorplan, placement and early
-sign-off checks in CI, and RTL freeze with the outline fixed at 54%.
+passes bit-exact, on RTL and on the final netlist), mutants and coverage,
+the constraints for both modes with every crossing listed, scan chains and
+their shift simulation, a designed clock tree that meets its insertion and
+skew targets on the routed layout, the flow to GDS with an ECO stage that
+`make signoff` runs end to end, DRC, LVS and antennas, the floorplan,
+placement and early sign-off checks in CI, and RTL freeze with the outline
+fixed at 54%.
 
-Open: setup at the slow corner, slew and capacitance limits, the hclk
-clock-pin slew, the stage balance (which needs the pipeline rebalanced in the
-RTL), the second ECO round (GRT-0703 in repair), the sign-off run on the
-frozen layout, gate-level simulation, the IR drop with the chip's real feed
-points, and sign-off as a whole. The cell count is more than twice the
-planned 33,000 at the smallest allowed transform word.
+Open: setup at the slow corner (-0.196 ns), 8 slew and capacitance misses,
+one hclk clock pin's slew, the stage balance (which needs the pipeline
+rebalanced in the RTL), a second ECO round, the spread of results between
+layouts of nearly the same netlist (runs/eco_rework.rst), the IR drop with
+the chip's real feed points, and sign-off as a whole. The cell count is more
+than twice the planned 33,000 at the smallest allowed transform word.
 
 ## Using it
 
