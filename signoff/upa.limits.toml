@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 33,000 cells; the ceiling is twice that
+# the specification's estimate is about 33,000 cells; the ceiling is twice that
 cells = 66000
 
 [limits]
@@ -99,3 +99,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_samples"
 max = 2112
+
+# outline fixed at RTL freeze: cells and macros fill 54% of a 1.6:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 3612475
