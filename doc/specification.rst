@@ -387,6 +387,68 @@ symbol's 2048 words. In other slots a stage only emits what its delay line
 still holds. Each symbol therefore leaves every stage as 2048 consecutive
 slots, whatever the prefix.
 
+An SRAM delay line reads ahead of the slot in which a word is due. The
+256-word line is a two-port SRAM of one word an address and reads three
+slots ahead. The other three are single-port SRAMs of two words an address,
+written in odd slots and read in even ones, four slots ahead of the first
+word of the pair. Each read is captured at the next clock edge by the
+capture register of its read parity, because a gap can follow two reads in
+adjacent slots. The due word moves from there to the stage's delayed-word
+register at the end of the slot before its own, so the butterfly reads
+registers only.
+
+Pipeline
+~~~~~~~~
+
+Every unit of the transform hands its result on from a register and keeps
+its own counters. The start-of-symbol bit travels beside word 0 through every
+register level, and each unit restarts its counts on it.
+
+.. list-table:: Register levels of the transform units
+   :header-rows: 1
+
+   * - unit
+     - level
+     - register
+     - logic in front of it
+   * - butterfly stage (1 to 11)
+     - 1
+     - stage result
+     - butterfly, or the drained word with its -j turn
+   * - W8 rotation (after stages 2, 5 and 8)
+     - 1
+     - cross terms
+     - re + im, im - re or the word itself, by the power of W8
+   * -
+     - 2
+     - product by C8
+     - carry-save sum of the shifted cross terms, bits below the rounding
+       bit added
+   * -
+     - 3
+     - result
+     - upper bits added, rounded half to even, saturated
+   * - twiddle multiplier (after stages 3, 6 and 9)
+     - 1
+     - exponent, word
+     - own word count times the group's multiple
+   * -
+     - 2
+     - quantized cos and sin, word
+     - fold to the first octant and table lookup
+   * -
+     - 3
+     - products
+     - Booth rows of both products of each part in one carry-save tree
+   * -
+     - 4
+     - product
+     - bits below the rounding bit added
+   * -
+     - 5
+     - result
+     - upper bits added, rounded half to even, saturated
+
 Subcarrier stage
 ----------------
 
@@ -568,13 +630,13 @@ of the 2,112 allowed for registers.
      - 3
    * - transform drain
      - 2047
-   * - transform registers: 11 stages, two per W8 rotation, two per twiddle
-       multiplier
-     - 23
+   * - transform registers: 11 stages, three per W8 rotation, five per
+       twiddle multiplier
+     - 35
    * - subcarrier stage and minislot write
      - 3
    * - total
-     - 2,076 (at most 2,112)
+     - 2,088 (at most 2,112)
 
 The core measures each symbol's latency and reports the smallest and the
 largest in ``LATENCY``.

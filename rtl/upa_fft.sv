@@ -36,7 +36,6 @@ module upa_fft
   logic                        stage3_start;
   logic signed [FFT_WIDTH-1:0] stage3_re;
   logic signed [FFT_WIDTH-1:0] stage3_im;
-  logic [10:0]                 stage3_index;
   logic                        twiddle3_start;
   logic signed [FFT_WIDTH-1:0] twiddle3_re;
   logic signed [FFT_WIDTH-1:0] twiddle3_im;
@@ -49,7 +48,6 @@ module upa_fft
   logic                        stage6_start;
   logic signed [FFT_WIDTH-1:0] stage6_re;
   logic signed [FFT_WIDTH-1:0] stage6_im;
-  logic [10:0]                 stage6_index;
   logic                        twiddle6_start;
   logic signed [FFT_WIDTH-1:0] twiddle6_re;
   logic signed [FFT_WIDTH-1:0] twiddle6_im;
@@ -62,7 +60,6 @@ module upa_fft
   logic                        stage9_start;
   logic signed [FFT_WIDTH-1:0] stage9_re;
   logic signed [FFT_WIDTH-1:0] stage9_im;
-  logic [10:0]                 stage9_index;
   logic                        twiddle9_start;
   logic signed [FFT_WIDTH-1:0] twiddle9_re;
   logic signed [FFT_WIDTH-1:0] twiddle9_im;
@@ -89,8 +86,7 @@ module upa_fft
     .out_start   (stage1_start),
     .out_valid   (),
     .out_re      (stage1_re),
-    .out_im      (stage1_im),
-    .next_index  ()
+    .out_im      (stage1_im)
   );
 
   upa_fft_stage #(
@@ -107,8 +103,7 @@ module upa_fft
     .out_start   (stage2_start),
     .out_valid   (),
     .out_re      (stage2_re),
-    .out_im      (stage2_im),
-    .next_index  ()
+    .out_im      (stage2_im)
   );
 
   upa_fft_stage #(
@@ -125,8 +120,7 @@ module upa_fft
     .out_start   (stage3_start),
     .out_valid   (),
     .out_re      (stage3_re),
-    .out_im      (stage3_im),
-    .next_index  (stage3_index)
+    .out_im      (stage3_im)
   );
 
   upa_fft_twiddle #(
@@ -139,7 +133,6 @@ module upa_fft
     .in_start    (stage3_start),
     .in_re       (stage3_re),
     .in_im       (stage3_im),
-    .next_index  (stage3_index),
     .out_start   (twiddle3_start),
     .out_re      (twiddle3_re),
     .out_im      (twiddle3_im)
@@ -159,8 +152,7 @@ module upa_fft
     .out_start   (stage4_start),
     .out_valid   (),
     .out_re      (stage4_re),
-    .out_im      (stage4_im),
-    .next_index  ()
+    .out_im      (stage4_im)
   );
 
   upa_fft_stage #(
@@ -177,8 +169,7 @@ module upa_fft
     .out_start   (stage5_start),
     .out_valid   (),
     .out_re      (stage5_re),
-    .out_im      (stage5_im),
-    .next_index  ()
+    .out_im      (stage5_im)
   );
 
   upa_fft_stage #(
@@ -195,8 +186,7 @@ module upa_fft
     .out_start   (stage6_start),
     .out_valid   (),
     .out_re      (stage6_re),
-    .out_im      (stage6_im),
-    .next_index  (stage6_index)
+    .out_im      (stage6_im)
   );
 
   upa_fft_twiddle #(
@@ -209,7 +199,6 @@ module upa_fft
     .in_start    (stage6_start),
     .in_re       (stage6_re),
     .in_im       (stage6_im),
-    .next_index  (stage6_index),
     .out_start   (twiddle6_start),
     .out_re      (twiddle6_re),
     .out_im      (twiddle6_im)
@@ -229,8 +218,7 @@ module upa_fft
     .out_start   (stage7_start),
     .out_valid   (),
     .out_re      (stage7_re),
-    .out_im      (stage7_im),
-    .next_index  ()
+    .out_im      (stage7_im)
   );
 
   upa_fft_stage #(
@@ -247,8 +235,7 @@ module upa_fft
     .out_start   (stage8_start),
     .out_valid   (),
     .out_re      (stage8_re),
-    .out_im      (stage8_im),
-    .next_index  ()
+    .out_im      (stage8_im)
   );
 
   upa_fft_stage #(
@@ -265,8 +252,7 @@ module upa_fft
     .out_start   (stage9_start),
     .out_valid   (),
     .out_re      (stage9_re),
-    .out_im      (stage9_im),
-    .next_index  (stage9_index)
+    .out_im      (stage9_im)
   );
 
   upa_fft_twiddle #(
@@ -279,7 +265,6 @@ module upa_fft
     .in_start    (stage9_start),
     .in_re       (stage9_re),
     .in_im       (stage9_im),
-    .next_index  (stage9_index),
     .out_start   (twiddle9_start),
     .out_re      (twiddle9_re),
     .out_im      (twiddle9_im)
@@ -299,8 +284,7 @@ module upa_fft
     .out_start   (stage10_start),
     .out_valid   (),
     .out_re      (stage10_re),
-    .out_im      (stage10_im),
-    .next_index  ()
+    .out_im      (stage10_im)
   );
 
   upa_fft_stage #(
@@ -317,8 +301,7 @@ module upa_fft
     .out_start   (stage11_start),
     .out_valid   (stage11_valid),
     .out_re      (stage11_re),
-    .out_im      (stage11_im),
-    .next_index  ()
+    .out_im      (stage11_im)
   );
 
   assign fft_valid = stage11_valid;

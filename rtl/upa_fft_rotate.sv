@@ -111,6 +111,7 @@ module upa_fft_rotate
   logic signed [W+1:0] second;
   logic                scaled;
   logic                cross_start;
+  logic                product_start;
 
   always_ff @(posedge slot_clk) begin
     first <= first_next;
@@ -121,16 +122,26 @@ module upa_fft_rotate
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_start <= 1'b0;
+      product_start <= 1'b0;
       out_start <= 1'b0;
     end else begin
       cross_start <= in_start;
-      out_start <= cross_start;
+      product_start <= cross_start;
+      out_start <= product_start;
     end
   end
 
-  // scale by C8, round half even, saturate
-  logic signed [W+1:0] part [2];
-  logic signed [W-1:0] result [2];
+  // product by C8, with the bits below the rounding bit already added
+  localparam int LOW = W - 2;
+  localparam int HIGH = WIDTH - LOW;
+
+  logic signed [W+1:0]  part [2];
+  logic [1:0][HIGH-1:0] high_sum;
+  logic [1:0][HIGH-1:0] high_carry;
+  logic [1:0]           low_carry;
+  logic [1:0]           low_zero;
+  logic signed [W-1:0]  plain [2];
+  logic                 product_scaled;
 
   assign part[0] = first;
   assign part[1] = second;
@@ -139,9 +150,7 @@ module upa_fft_rotate
     logic [TERMS:0][WIDTH-1:0] rows;
     logic [WIDTH-1:0]          tree_sum;
     logic [WIDTH-1:0]          tree_carry;
-    logic [WIDTH-1:0]          total;
-    logic signed [W+1:0]       quotient;
-    logic                      tie;
+    logic [LOW:0]              low;
 
     for (genvar term = 0; term < TERMS; term++) begin : gen_term
       assign rows[term] = WIDTH'({~part[lane][W+1], part[lane][W:0]}) << position(term);
@@ -158,10 +167,33 @@ module upa_fft_rotate
       .carry (tree_carry)
     );
 
-    assign total = tree_sum + tree_carry;
-    assign quotient = total[WIDTH-1:W-1];
-    assign tie = total[W-2:0] == '0;
-    assign result[lane] = saturate(scaled ? {quotient[W+1:1], quotient[0] & ~tie} : part[lane]);
+    assign low = tree_sum[LOW-1:0] + tree_carry[LOW-1:0];
+
+    always_ff @(posedge slot_clk) begin
+      high_sum[lane] <= tree_sum[WIDTH-1:LOW];
+      high_carry[lane] <= tree_carry[WIDTH-1:LOW];
+      low_carry[lane] <= low[LOW];
+      low_zero[lane] <= low[LOW-1:0] == '0;
+      plain[lane] <= saturate(part[lane]);
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
+    product_scaled <= scaled;
+  end
+
+  // sum, round half even, saturate
+  logic signed [W-1:0] result [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_round
+    logic [HIGH-1:0]     top;
+    logic signed [W+1:0] quotient;
+    logic                tie;
+
+    assign top = high_sum[lane] + high_carry[lane] + HIGH'(low_carry[lane]);
+    assign quotient = top[HIGH-1:1];
+    assign tie = ~top[0] & low_zero[lane];
+    assign result[lane] = product_scaled ? saturate({quotient[W+1:1], quotient[0] & ~tie}) : plain[lane];
   end
 
   always_ff @(posedge slot_clk) begin

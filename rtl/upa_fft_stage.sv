@@ -14,8 +14,7 @@ module upa_fft_stage
   output logic                        out_start,
   output logic                        out_valid,
   output logic signed [FFT_WIDTH-1:0] out_re,
-  output logic signed [FFT_WIDTH-1:0] out_im,
-  output logic [10:0]                 next_index
+  output logic signed [FFT_WIDTH-1:0] out_im
 );
 
   localparam int W = FFT_WIDTH;
@@ -83,25 +82,20 @@ module upa_fft_stage
 
   // output index
   logic [10:0] index_now;
-  logic [10:0] index_next;
 
-  if (LONG_DRAIN) begin : gen_index
+  if (LONG_DRAIN && (QUARTER_TURN || EIGHTH_TURN)) begin : gen_index
     // The next symbol can start before this one has drained, which restarts
     // the phase count, so the words still leaving keep a count of their own.
     logic [10:0] index;
 
     assign index_now = index;
-    assign index_next = (active_now & (count_now == '1)) ? '0 : index + 11'd1;
 
     always_ff @(posedge stage_clk) begin
-      index <= index_next;
+      index <= (active_now & (count_now == '1)) ? '0 : index + 11'd1;
     end
   end else begin : gen_index
     assign index_now = count_now;
-    assign index_next = count_now + 11'd1;
   end
-
-  assign next_index = index_next;
 
   // delay line
   logic signed [W-1:0] write_re;
@@ -111,8 +105,9 @@ module upa_fft_stage
 
   if (SPAN == 256) begin : gen_delay
     // One sample a word, read and written in every slot. The read address
-    // runs two ahead of the write address, so a read never meets a write to
-    // its own address, and each read is used two slots later.
+    // runs three ahead of the write address, so a read never meets a write
+    // to its own address, and each read moves to the delayed register at the
+    // end of the second slot after it.
     logic [7:0]     position;
     logic [31:0]    read_data;
     logic           read_pending;
@@ -136,7 +131,7 @@ module upa_fft_stage
       .clk           (clk),
       .test_mode     (test_mode),
       .read_enable   (slot),
-      .read_address  (position + 8'd2),
+      .read_address  (position + 8'd3),
       .read_data     (read_data),
       .write_enable  (slot),
       .write_address (position),
@@ -176,11 +171,15 @@ module upa_fft_stage
       captured_odd <= read_data[2*W-1:0];
     end
 
-    assign {delayed_im, delayed_re} = position[0] ? captured_odd : captured_even;
+    always_ff @(posedge stage_clk) begin
+      {delayed_im, delayed_re} <= position[0] ? captured_odd : captured_even;
+    end
   end else if (SPAN >= 128) begin : gen_delay
     // Two samples a word: a pair is read in even slots and written in odd
     // ones. The even sample of a pair waits in a register for its odd
-    // partner, and the odd sample of a read pair waits for its slot.
+    // partner. A pair is read four slots ahead of its first sample and
+    // captured by the register of its parity, and its samples move to the
+    // delayed register at the end of the slot before their own.
     localparam int WORDS = SPAN / 2;
     localparam int ADDRESS_WIDTH = $clog2(WORDS);
 
@@ -189,16 +188,18 @@ module upa_fft_stage
     logic [ADDRESS_WIDTH-1:0] address;
     logic [63:0]              read_data;
     logic                     read_pending;
-    logic [4*W-1:0]           captured;
+    logic                     read_odd;
+    logic [4*W-1:0]           captured_even;
+    logic [4*W-1:0]           captured_odd;
+    logic [4*W-1:0]           next_pair;
     logic signed [W-1:0]      even_re;
     logic signed [W-1:0]      even_im;
-    logic signed [W-1:0]      odd_re;
-    logic signed [W-1:0]      odd_im;
     logic                     even_clk;
-    logic                     capture_clk;
+    logic                     even_capture_clk;
+    logic                     odd_capture_clk;
 
     assign write_phase = position[0];
-    assign address = write_phase ? position[ADDRESS_WIDTH:1] : position[ADDRESS_WIDTH:1] + 1'b1;
+    assign address = write_phase ? position[ADDRESS_WIDTH:1] : position[ADDRESS_WIDTH:1] + 2'd2;
 
     always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -232,30 +233,47 @@ module upa_fft_stage
     always_ff @(posedge even_clk) begin
       even_re <= write_re;
       even_im <= write_im;
-      {odd_im, odd_re} <= captured[4*W-1:2*W];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pending <= 1'b0;
+        read_odd <= 1'b0;
       end else begin
         read_pending <= slot & ~write_phase;
+        read_odd <= position[1];
       end
     end
 
-    upa_clock_gate u_capture_gate (
+    upa_clock_gate u_even_capture_gate (
       .clk         (clk),
-      .enable      (read_pending),
+      .enable      (read_pending & ~read_odd),
       .test_enable (test_enable),
-      .gated_clk   (capture_clk)
+      .gated_clk   (even_capture_clk)
     );
 
-    always_ff @(posedge capture_clk) begin
-      captured <= read_data[4*W-1:0];
+    upa_clock_gate u_odd_capture_gate (
+      .clk         (clk),
+      .enable      (read_pending & read_odd),
+      .test_enable (test_enable),
+      .gated_clk   (odd_capture_clk)
+    );
+
+    always_ff @(posedge even_capture_clk) begin
+      captured_even <= read_data[4*W-1:0];
     end
 
-    assign delayed_re = write_phase ? odd_re : captured[W-1:0];
-    assign delayed_im = write_phase ? odd_im : captured[2*W-1:W];
+    always_ff @(posedge odd_capture_clk) begin
+      captured_odd <= read_data[4*W-1:0];
+    end
+
+    // an odd slot loads the even sample of the pair read three slots back,
+    // an even slot the odd sample of the pair read four slots back
+    assign next_pair = (position[1] ^ write_phase) ? captured_odd : captured_even;
+
+    always_ff @(posedge stage_clk) begin
+      {delayed_im, delayed_re} <= write_phase ? next_pair[2*W-1:0] : next_pair[4*W-1:2*W];
+    end
   end else if (SPAN > 1) begin : gen_delay
     // Flop delay line, one packed vector per part with the newest word in the
     // low bits. Packed vectors keep one register name per bit through

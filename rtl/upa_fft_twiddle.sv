@@ -10,7 +10,6 @@ module upa_fft_twiddle
   input  logic                        in_start,
   input  logic signed [FFT_WIDTH-1:0] in_re,
   input  logic signed [FFT_WIDTH-1:0] in_im,
-  input  logic [10:0]                 next_index,
   output logic                        out_start,
   output logic signed [FFT_WIDTH-1:0] out_re,
   output logic signed [FFT_WIDTH-1:0] out_im
@@ -46,18 +45,41 @@ module upa_fft_twiddle
     .gated_clk   (slot_clk)
   );
 
-  // exponent (i mod Q) * k * 8^g, one slot ahead of the data
+  // word index, restarted by the start bit that comes with word 0
+  logic [10:0] count;
+  logic [10:0] index_now;
+
+  assign index_now = in_start ? '0 : count;
+
+  always_ff @(posedge slot_clk) begin
+    count <= index_now + 11'd1;
+  end
+
+  // exponent (i mod Q) * k * 8^g
   logic [2:0]             multiple;
   logic [ANGLE_WIDTH-1:0] angle;
   logic [10:0]            exponent;
 
-  assign multiple = {next_index[QUARTER_BIT], next_index[QUARTER_BIT+1], next_index[QUARTER_BIT+2]};
+  assign multiple = {index_now[QUARTER_BIT], index_now[QUARTER_BIT+1], index_now[QUARTER_BIT+2]};
 
   always_ff @(posedge slot_clk) begin
-    angle <= ANGLE_WIDTH'(next_index[QUARTER_BIT-1:0]) * ANGLE_WIDTH'(multiple);
+    angle <= ANGLE_WIDTH'(index_now[QUARTER_BIT-1:0]) * ANGLE_WIDTH'(multiple);
   end
 
   assign exponent = 11'(angle) << (3 * GROUP);
+
+  // the word waits two slots for its coefficients
+  logic signed [W-1:0] held_re;
+  logic signed [W-1:0] held_im;
+  logic signed [W-1:0] word_re;
+  logic signed [W-1:0] word_im;
+
+  always_ff @(posedge slot_clk) begin
+    held_re <= in_re;
+    held_im <= in_im;
+    word_re <= held_re;
+    word_im <= held_im;
+  end
 
   // Coefficients, registered beside the word they multiply. The table gives
   // the first octant. The fold to it is done here rather than through the
@@ -103,7 +125,7 @@ module upa_fft_twiddle
     .MULTIPLICAND_WIDTH (W + 1),
     .WIDTH              (WIDTH)
   ) u_real_cosine (
-    .multiplier   (in_re),
+    .multiplier   (word_re),
     .multiplicand (cosine),
     .negate       (cosine_negative),
     .rows         (real_cosine_rows)
@@ -114,7 +136,7 @@ module upa_fft_twiddle
     .MULTIPLICAND_WIDTH (W + 1),
     .WIDTH              (WIDTH)
   ) u_real_sine (
-    .multiplier   (in_im),
+    .multiplier   (word_im),
     .multiplicand (sine),
     .negate       (sine_negative),
     .rows         (real_sine_rows)
@@ -125,7 +147,7 @@ module upa_fft_twiddle
     .MULTIPLICAND_WIDTH (W + 1),
     .WIDTH              (WIDTH)
   ) u_imaginary_cosine (
-    .multiplier   (in_im),
+    .multiplier   (word_im),
     .multiplicand (cosine),
     .negate       (cosine_negative),
     .rows         (imaginary_cosine_rows)
@@ -136,7 +158,7 @@ module upa_fft_twiddle
     .MULTIPLICAND_WIDTH (W + 1),
     .WIDTH              (WIDTH)
   ) u_imaginary_sine (
-    .multiplier   (in_re),
+    .multiplier   (word_re),
     .multiplicand (sine),
     .negate       (~sine_negative),
     .rows         (imaginary_sine_rows)
@@ -144,16 +166,16 @@ module upa_fft_twiddle
 
   // Half an LSB of the result is added in the tree, so rounding is left
   // with the tie, which clears the result LSB.
-  logic [1:0][WIDTH-1:0] tree_sum;
-  logic [1:0][WIDTH-1:0] tree_carry;
+  logic [1:0][WIDTH-1:0] reduced_sum;
+  logic [1:0][WIDTH-1:0] reduced_carry;
 
   upa_fft_compress #(
     .ROWS  (ROWS),
     .WIDTH (WIDTH)
   ) u_real_tree (
     .rows  ({HALF, real_sine_rows, real_cosine_rows}),
-    .sum   (tree_sum[0]),
-    .carry (tree_carry[0])
+    .sum   (reduced_sum[0]),
+    .carry (reduced_carry[0])
   );
 
   upa_fft_compress #(
@@ -161,16 +183,23 @@ module upa_fft_twiddle
     .WIDTH (WIDTH)
   ) u_imaginary_tree (
     .rows  ({HALF, imaginary_sine_rows, imaginary_cosine_rows}),
-    .sum   (tree_sum[1]),
-    .carry (tree_carry[1])
+    .sum   (reduced_sum[1]),
+    .carry (reduced_carry[1])
   );
+
+  logic [1:0][WIDTH-1:0] tree_sum;
+  logic [1:0][WIDTH-1:0] tree_carry;
+
+  always_ff @(posedge slot_clk) begin
+    tree_sum <= reduced_sum;
+    tree_carry <= reduced_carry;
+  end
 
   // product register, with the bits below the rounding bit already added
   logic [1:0][HIGH-1:0] high_sum;
   logic [1:0][HIGH-1:0] high_carry;
   logic [1:0]           low_carry;
   logic [1:0]           low_zero;
-  logic                 product_start;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_product
     logic [LOW:0] low;
@@ -185,12 +214,24 @@ module upa_fft_twiddle
     end
   end
 
+  // start bit beside the word
+  logic held_start;
+  logic word_start;
+  logic tree_start;
+  logic product_start;
+
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_start <= 1'b0;
+      word_start <= 1'b0;
+      tree_start <= 1'b0;
       product_start <= 1'b0;
       out_start <= 1'b0;
     end else begin
-      product_start <= in_start;
+      held_start <= in_start;
+      word_start <= held_start;
+      tree_start <= word_start;
+      product_start <= tree_start;
       out_start <= product_start;
     end
   end
