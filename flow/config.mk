@@ -34,6 +34,7 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(UPA_FLOW)/layer_rc.tcl
 
 # synthesis
 # units stay separate modules, so that the slot enable registers cloned per unit are not
@@ -83,6 +84,10 @@ export UPA_PINS_MIDDLE = clk
 
 # placement
 export PLACE_DENSITY = 0.60
+# Global-route estimates put a tenth of the nets at 0.87 times their extracted capacitance or
+# less (runs/rc_correlation.rst), so the electrical repair keeps 15% in hand.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(UPA_FLOW)/global_connect.tcl
 export POST_RESIZE_TCL = $(UPA_FLOW)/global_connect.tcl
 

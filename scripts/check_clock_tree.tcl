@@ -27,7 +27,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $root/constraints/upa.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $root/flow/layer_rc.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
