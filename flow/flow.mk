@@ -87,9 +87,9 @@ check-balance:
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/upa/$(ECO_VARIANT)
-# A second round stopped in repair_timing with GRT-0703 (no routed segment at a pin) on the
-# database of the first, so make signoff runs one round until that is understood.
-ECO_ROUNDS ?= 1
+# The second round repairs on the extraction of the first round's own reroute, since the
+# first round's new nets are timed on placement estimates.
+ECO_ROUNDS ?= 2
 ECO_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 eco:

@@ -23,7 +23,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $root/constraints/upa.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $root/flow/layer_rc.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
@@ -33,47 +33,119 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
-# the D pins of each transform stage's registers and of each twiddle multiplier's, by the
-# hierarchical names the flat netlist keeps
-set stages {}
+# The boundary of a transform unit is the set of its registers whose output cones end in
+# another unit, so the slack at their D pins is the unit's own logic up to the hand-over.
+# Registers that only feed their own unit, such as the SRAM read captures of the delay lines
+# (a read takes 6.4 ns at this corner), are reported beside it and not compared.
+set units {}
 for {set index 1} {$index <= 11} {incr index} {
-  lappend stages u_stage$index
+  lappend units u_stage$index
 }
 foreach index {3 6 9} {
-  lappend stages u_twiddle$index
+  lappend units u_twiddle$index
 }
-set worst {}
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "D"} {
+
+proc unit_of {name} {
+  if {[regexp {^u_fft/(u_stage\d+|u_twiddle\d+)/} $name -> unit]} {
+    return $unit
+  }
+  return ""
+}
+
+# units whose registers, clock gates, SRAMs or ports a net reaches through logic, remembered
+# per net since the cones overlap
+set sequential {}
+foreach register [all_registers -cells] {
+  dict set sequential [[sta::sta_to_db_inst $register] getName] 1
+}
+set reach {}
+proc units_reached {net} {
+  global reach sequential
+  set id [$net getId]
+  if {[dict exists $reach $id]} {
+    return [dict get $reach $id]
+  }
+  dict set reach $id {}
+  set found {}
+  if {[llength [$net getBTerms]]} {
+    lappend found port
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    # a scan input is the chain's order, not the data flow
+    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    if {[dict exists $sequential $name] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+      lappend found [unit_of $name]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[units_reached [$output getNet]]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set reach $id $found
+  return $found
+}
+
+set boundary {}
+set inside {}
+foreach register [all_registers -cells] {
+  set unit [unit_of [get_full_name $register]]
+  if {$unit ni $units} {
     continue
   }
-  set name [get_full_name $pin]
-  if {![regexp {^u_fft/(u_stage\d+|u_twiddle\d+)/} $name -> stage] || $stage ni $stages} {
+  set data [get_pins -quiet -of_objects $register -filter "lib_pin_name == D"]
+  if {![llength $data]} {
     continue
   }
-  set slack [get_property $pin slack_max]
+  set slack [get_property $data slack_max]
   if {$slack eq "" || $slack > 1e20} {
     continue
   }
-  if {![dict exists $worst $stage] || $slack < [lindex [dict get $worst $stage] 0]} {
-    dict set worst $stage [list $slack $name]
+  set crossing 0
+  set inst [sta::sta_to_db_inst $register]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach other [units_reached [$term getNet]] {
+        if {$other ne $unit} {
+          set crossing 1
+        }
+      }
+    }
   }
-  dict incr count $stage
+  set kind [expr {$crossing ? "boundary" : "inside"}]
+  set entry [list $slack [get_full_name $data]]
+  if {![dict exists [set $kind] $unit] || $slack < [lindex [dict get [set $kind] $unit] 0]} {
+    dict set $kind $unit $entry
+  }
+  dict incr count_$kind $unit
 }
 
-puts "worst setup slack at each stage boundary, func mode, slow corner 1.08 V 125 C, parasitics $parasitics"
-puts [format "%-12s %9s %10s  %s" stage endpoints "slack (ns)" "worst endpoint"]
+puts "worst setup slack at each transform unit's boundary, func mode, slow corner 1.08 V 125 C,"
+puts "parasitics $parasitics; registers inside a unit are shown for reference"
+puts [format "%-11s %8s %9s  %-60s %8s %9s" unit boundary "slack/ns" "worst boundary endpoint" inside "slack/ns"]
 set failures 0
 set slacks {}
-foreach stage $stages {
-  if {![dict exists $worst $stage]} {
-    puts [format "%-12s %9d %10s  MISS no timed endpoint" $stage 0 -]
+foreach unit $units {
+  set inner [expr {[dict exists $inside $unit] ? [format "%8d %9.3f" [dict get $count_inside $unit] \
+    [lindex [dict get $inside $unit] 0]] : [format "%8d %9s" 0 -]}]
+  if {![dict exists $boundary $unit]} {
+    puts [format "%-11s %8d %9s  %-60s %s" $unit 0 - "MISS no timed boundary register" $inner]
     incr failures
     continue
   }
-  lassign [dict get $worst $stage] slack name
+  lassign [dict get $boundary $unit] slack name
   lappend slacks $slack
-  puts [format "%-12s %9d %10.3f  %s" $stage [dict get $count $stage] $slack $name]
+  puts [format "%-11s %8d %9.3f  %-60s %s" $unit [dict get $count_boundary $unit] $slack $name $inner]
 }
 if {[llength $slacks]} {
   set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
