@@ -33,8 +33,9 @@ early: ci-place
 ci: generated model-test function early
 
 # the whole sign-off from a clean checkout: layout to GDS, the ECO rounds on the routed
-# database, views, the sign-off command, then the project's own checks; every check runs even
-# when one fails. The sign-off configuration names the ECO'd variant.
+# database, the sign-off command, the project's own checks, then the hand-off views built from
+# the database that was judged; every check runs even when one fails. The sign-off
+# configuration names the ECO'd variant.
 SIGNOFF_VARIANT ?= base_eco
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
@@ -53,10 +54,10 @@ own-checks:
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=base ECO_VARIANT=$(SIGNOFF_VARIANT)
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views views-compare FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	exit $$status
 
 include flow/flow.mk

@@ -57,15 +57,51 @@ scan-sim:
 	python3 $(UPA_ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --work $(UPA_ROOT)/build/scan
 
 # hand-off views: one session a corner, since with several loaded the fast view takes the
-# slow corner's clock-to-output
+# slow corner's clock-to-output, and the slow one also writes the abstract; then the abstract's
+# check, the constraints by mode with their check, and the clock insertion delay
 VIEWS_DIR ?= $(FLOW_WORK)/views
+VIEWS_CORNERS = slow fast
+VIEWS_MODES = func shift
+.PHONY: views
 views:
-	mkdir -p $(VIEWS_DIR)
-	for corner in fast slow; do \
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	for corner in $(VIEWS_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/
+	set -o pipefail; openroad -python -no_splash -exit $(UPA_ROOT)/scripts/check_lef.py \
+	  --odb $(FLOW_RESULTS)/6_final.odb --lef $(VIEWS_DIR)/upa.lef | tee $(FLOW_LOGS)/views_lef.log
+	for mode in $(VIEWS_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    CORNERS="$(VIEWS_CORNERS)" UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_VIEWS_MODE=$$mode || exit 1; \
+	  UPA_VIEWS_SDC_CHECK=1 $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl \
+	    RUN_LOG_NAME_STEM=views_sdc_check_$$mode CORNERS="$(VIEWS_CORNERS)" UPA_VIEWS_DIR=$(VIEWS_DIR) \
+	    UPA_VIEWS_MODE=$$mode || exit 1; \
+	done
+	for corner in $(VIEWS_CORNERS); do for drive in sdc ideal; do \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/insertion_delay.tcl RUN_LOG_NAME_STEM=views_insertion_$${corner}_$$drive \
+	    CORNERS=$$corner UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_INSERTION_DRIVE=$$drive || exit 1; \
+	done; done
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/insertion_delay_$(corner)_sdc.txt \
+	  $(VIEWS_DIR)/insertion_delay_$(corner)_ideal.txt) > $(VIEWS_DIR)/insertion_delay.txt
+	rm $(VIEWS_DIR)/insertion_delay_*_*.txt
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/upa.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/upa.v
+
+# the views against the routed block, port group by group at each corner: flat timing with the
+# views' constraints and parasitics, then the models alone in OpenSTA
+.PHONY: views-compare
+views-compare:
+	for corner in $(VIEWS_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=views_compare_$$corner \
+	    CORNERS=$$corner UPA_COMPARE_CORNER=$$corner UPA_COMPARE_SIDE=flat UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	  UPA_COMPARE_CORNER=$$corner UPA_COMPARE_SIDE=model UPA_VIEWS_DIR=$(VIEWS_DIR) \
+	    sta -no_splash -threads 1 -exit $(UPA_ROOT)/scripts/compare_views.tcl \
+	    > $(FLOW_LOGS)/views_compare_model_$$corner.log 2>&1 || { tail $(FLOW_LOGS)/views_compare_model_$$corner.log; exit 1; }; \
+	done
+	python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) > $(VIEWS_DIR)/compare.rst
+	cat $(VIEWS_DIR)/compare.rst
 
 # clock tree and transform stage balance at the slow corner, on a database from the tree on: the
 # routed one by default, with its extracted parasitics if there are any

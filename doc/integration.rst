@@ -1,0 +1,612 @@
+Kakinada-UPA integration
+========================
+
+``upa`` is a hard macro of 1,510.56 x 2,391.48 um in IHP SG13G2. It takes samples and strobes
+from the channelizer and the timing block on the 115 MHz core clock ``clk`` and is read by the
+host over AHB-Lite on the 50 MHz fabric clock ``hclk``, which is asynchronous to ``clk``. Its
+signal pins are on Metal2 and Metal3 at three of its edges, and it is supplied through its
+TopMetal1 straps. The ports and registers are described in the interface description
+(Kakinada-UPA interface).
+
+The figures below are from the routed database of the run record ECO with strong buffers and
+unrouted changes (layout of commit 69cf977, ECO of 9e47940), unless stated otherwise. Figures
+that rest on the Liberty models or on the typical corner alone are marked as estimates.
+
+Hand-off
+--------
+
+``make views FLOW_VARIANT=<variant>`` builds the hand-off from the routed database of that
+variant into ``build/flow/views``. None of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``upa.gds``
+     - the layout that the sign-off judged (``6_final.gds``)
+   * - ``upa.lef``
+     - abstract: outline, signal pins, supply pins, obstructions
+   * - ``upa_slow_1p08V_125C.lib``
+     - timing model, functional mode, slow corner
+   * - ``upa_fast_1p32V_m40C.lib``
+     - timing model, functional mode, fast corner
+   * - ``upa.v``
+     - final gate-level netlist, without physical-only cells
+   * - ``upa_slow.spef``, ``upa_fast.spef``
+     - extracted parasitics, capacitance scaled by 1.12 and 0.88
+   * - ``upa_func.sdc``, ``upa_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``insertion_delay.txt``
+     - measured clock arrival at the sinks of ``clk`` and ``hclk``
+
+``make views`` also checks the abstract against the database (``scripts/check_lef.py``) and
+each SDC against the project's constraints, and stops on a difference. ``make views-compare``
+then times the models beside the routed block (run record Liberty views against the routed
+block).
+
+Outline and pins
+----------------
+
+The tables below are the output of ``openroad -python scripts/pin_table.py 6_final.odb``,
+pasted unchanged.
+
+Outline 1510.56 x 2391.48 um, origin at (0.00, 0.00).
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - port
+     - direction
+     - pins
+     - position along the edge (um)
+   * - west
+     - Metal3
+     - ``clk``
+     - input
+     - 1
+     - 1215.06
+   * - west
+     - Metal3
+     - ``smp_valid``
+     - input
+     - 1
+     - 1793.82
+   * - west
+     - Metal3
+     - ``stb_frame``
+     - input
+     - 1
+     - 1794.66
+   * - west
+     - Metal3
+     - ``stb_symbol``
+     - input
+     - 1
+     - 1795.50
+   * - west
+     - Metal3
+     - ``rst_n``
+     - input
+     - 1
+     - 1796.34
+   * - west
+     - Metal3
+     - ``smp_q[11:0]``
+     - input
+     - 12
+     - 2158.38 to 2229.78
+   * - west
+     - Metal3
+     - ``smp_i[11:0]``
+     - input
+     - 12
+     - 2177.70 to 2231.46
+   * - north
+     - Metal2
+     - ``scan_in_2``
+     - input
+     - 1
+     - 32.16
+   * - north
+     - Metal2
+     - ``scan_in_3``
+     - input
+     - 1
+     - 44.64
+   * - north
+     - Metal2
+     - ``scan_out_1``
+     - output
+     - 1
+     - 46.56
+   * - north
+     - Metal2
+     - ``scan_out_2``
+     - output
+     - 1
+     - 54.24
+   * - north
+     - Metal2
+     - ``scan_in_4``
+     - input
+     - 1
+     - 88.80
+   * - north
+     - Metal2
+     - ``scan_out_3``
+     - output
+     - 1
+     - 104.16
+   * - north
+     - Metal2
+     - ``scan_in_0``
+     - input
+     - 1
+     - 124.32
+   * - north
+     - Metal2
+     - ``scan_in_1``
+     - input
+     - 1
+     - 269.28
+   * - north
+     - Metal2
+     - ``scan_out_0``
+     - output
+     - 1
+     - 270.24
+   * - north
+     - Metal2
+     - ``scan_in_5``
+     - input
+     - 1
+     - 345.12
+   * - north
+     - Metal2
+     - ``scan_out_4``
+     - output
+     - 1
+     - 359.52
+   * - north
+     - Metal2
+     - ``scan_in_6``
+     - input
+     - 1
+     - 588.96
+   * - north
+     - Metal2
+     - ``scan_out_5``
+     - output
+     - 1
+     - 605.28
+   * - north
+     - Metal2
+     - ``scan_in_7``
+     - input
+     - 1
+     - 611.04
+   * - north
+     - Metal2
+     - ``scan_out_6``
+     - output
+     - 1
+     - 616.80
+   * - north
+     - Metal2
+     - ``scan_en``
+     - input
+     - 1
+     - 701.28
+   * - north
+     - Metal2
+     - ``test_mode``
+     - input
+     - 1
+     - 702.24
+   * - north
+     - Metal2
+     - ``scan_in_8``
+     - input
+     - 1
+     - 703.20
+   * - north
+     - Metal2
+     - ``scan_out_8``
+     - output
+     - 1
+     - 704.16
+   * - north
+     - Metal2
+     - ``scan_out_7``
+     - output
+     - 1
+     - 705.12
+   * - south
+     - Metal2
+     - ``ahb_htrans[1:0]``
+     - input
+     - 2
+     - 20.64 to 653.28
+   * - south
+     - Metal2
+     - ``ahb_haddr[15:0]``
+     - input
+     - 16
+     - 617.76 to 705.12
+   * - south
+     - Metal2
+     - ``irq``
+     - output
+     - 1
+     - 618.72
+   * - south
+     - Metal2
+     - ``hresetn``
+     - input
+     - 1
+     - 619.68
+   * - south
+     - Metal2
+     - ``hclk``
+     - input
+     - 1
+     - 620.64
+   * - south
+     - Metal2
+     - ``ahb_hwrite``
+     - input
+     - 1
+     - 621.60
+   * - south
+     - Metal2
+     - ``ahb_hwdata[31:0]``
+     - input
+     - 32
+     - 622.56 to 652.32
+   * - south
+     - Metal2
+     - ``ahb_hsize[2:0]``
+     - input
+     - 3
+     - 654.24 to 656.16
+   * - south
+     - Metal2
+     - ``ahb_hsel``
+     - input
+     - 1
+     - 657.12
+   * - south
+     - Metal2
+     - ``ahb_hresp``
+     - output
+     - 1
+     - 658.08
+   * - south
+     - Metal2
+     - ``ahb_hreadyout``
+     - output
+     - 1
+     - 659.04
+   * - south
+     - Metal2
+     - ``ahb_hready``
+     - input
+     - 1
+     - 660.00
+   * - south
+     - Metal2
+     - ``ahb_hrdata[31:0]``
+     - output
+     - 32
+     - 660.96 to 690.72
+
+Positions are pin centres, measured along the edge from the south-west corner.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+     - width (um)
+     - centres x (um)
+     - pitch (um)
+     - y (um)
+   * - VDD
+     - TopMetal1
+     - 29
+     - 2.20
+     - 70.56 to 1481.76
+     - 50.40
+     - 6.18 to 2386.56
+   * - VDD
+     - TopMetal1
+     - 2
+     - 5.00
+     - 6.16 to 1504.40
+     -
+     - 6.18 to 2386.56
+   * - VSS
+     - TopMetal1
+     - 29
+     - 2.20
+     - 45.36 to 1456.56
+     - 50.40
+     - 6.18 to 2386.56
+   * - VSS
+     - TopMetal1
+     - 2
+     - 5.00
+     - 13.16 to 1497.40
+     -
+     - 13.18 to 2379.56
+
+Signal pins are 0.20 um wide and reach 0.72 um into the outline. On the west edge they lie on Metal3, on the north and south edges
+on Metal2. No pin is on the east edge, which is the back of the SRAM column.
+
+Supply and power grid
+---------------------
+
+The supply pins are the TopMetal1 straps of the block's grid, VDD and VSS alternating every
+25.2 um, each net at a pitch of 50.4 um. Each net also has the two vertical sides of the 5 um
+ring at its pins. The straps run over the whole height of the block, from y = 6.18 to 2,386.56
+um, and the chip connects to them from TopMetal2 through TopVia2.
+
+The static IR drop of the sign-off is 0.10% of the supply (1.2 mV) at the typical corner's
+power of 143.0 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
+along its whole length, so the figure is an estimate that holds only if the chip's TopMetal2
+grid reaches every one of the 31 VDD and 31 VSS shapes, with vias along their length. The drop
+with the chip's real feed points has not been analyzed.
+
+Keep-outs and layers
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the block
+   * - Metal1 to Metal5
+     - obstructed over the whole outline
+   * - TopMetal1
+     - the block's supply straps only, given as pins. The gaps between the straps hold nothing
+       of the block and carry no obstruction, so chip wiring there must keep the layer's
+       spacing to the straps.
+   * - TopMetal2
+     - free for the chip
+
+Signal pins are reached from outside the outline on their own layer, so the chip must leave
+routing room in front of the west, north and south edges.
+
+Clocks
+------
+
+``clk`` enters near the middle of the west edge, ``hclk`` among the AHB-Lite pins on the south
+edge. The table gives the arrival of the rising edge at the sinks, which are every
+register clock pin and, on ``clk``, the ten SRAM clock pins, in functional mode with the
+derates of the constraints (0.95 early, 1.05 late). Earliest is the earliest early arrival,
+latest the latest late arrival, and the mean is taken over each sink's midpoint between early
+and late. The clock ports are driven as in the constraints (``sg13g2_buf_4``). The SRAM pins are
+timed with the kit's Liberty views RM_IHPSG13_1P_256x64_c2_bm_bist, 1P_512x64, 1P_64x64,
+2P_256x32 and 2P_512x32 at slow_1p08V_125C and at fast_1p32V_m55C.
+
+.. list-table:: Clock arrival at the sinks (ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - ``clk``
+     - slow
+     - 7,771
+     - 1.684
+     - 1.949
+     - 2.227
+     - 0.543
+   * - ``clk``
+     - fast
+     - 7,771
+     - 0.745
+     - 0.852
+     - 1.043
+     - 0.298
+   * - ``hclk``
+     - slow
+     - 158
+     - 0.888
+     - 1.084
+     - 1.376
+     - 0.488
+   * - ``hclk``
+     - fast
+     - 158
+     - 0.386
+     - 0.503
+     - 0.668
+     - 0.282
+
+The latest ``clk`` sink is the modem table's ``B_CLK``. Without a driving cell at the port, as
+in the Liberty models, every arrival is earlier by about 0.1 ns on ``clk`` and 0.26 ns on
+``hclk`` at the slow corner (mean 1.852 and 0.825 ns), and by 0.04 ns and 0.07 ns at the fast
+corner. The models carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on their clock pins, taken without the derates: 1.675 and 2.023 ns on
+``clk`` and 0.675 and 1.051 ns on ``hclk`` at the slow corner, 0.748 and 0.957 ns and 0.333 and
+0.563 ns at the fast corner (estimates).
+
+The port budgets count from the mean arrival. The registers of the channelizer and the timing
+block that launch ``smp_*`` and ``stb_*`` must therefore be clocked at the block's mean
+``clk`` arrival, 1.95 ns after the edge at the block's pin at the slow corner and 0.85 ns at the
+fast corner, and the AHB-Lite fabric at the mean ``hclk`` arrival. An offset between the chip's
+clock at those registers and the block's mean arrival comes off the budgets below.
+
+Port budgets
+------------
+
+The block is signed off with these budgets (``constraints/upa.sdc``), counted from the mean
+clock arrival of the port's clock at the block's registers. An input budget is the latest
+arrival at the pin, an output budget the time that the receiver needs before its next clock
+edge. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - latest (ns)
+     - earliest (ns)
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``clk``
+     - 3.5 after the edge
+     - 0.0
+   * - ``stb_symbol``, ``stb_frame``
+     - ``clk``
+     - 4.3 after the edge
+     - 0.0
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk``
+     - 9.0 after the edge
+     - 0.0
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - ``hclk``
+     - 9.0 before the next edge
+     - 0.0
+   * - ``rst_n``, ``hresetn``
+     - none
+     - 8.0 from the pin to the registers
+     -
+   * - ``scan_in_*``, ``scan_out_*``
+     - of the chain
+     - 0.0, and bounded at 8.0; tied and unread in the application
+     - 0.0
+
+``test_mode`` and ``scan_en`` are held low in the application and have no budget. In scan
+shift mode both clock ports carry 25 MHz, the scan ports have 16.0 ns on the clock of their
+chain, and every functional port is bounded at 8.0 ns. The setup uncertainty is 0.26 ns on
+``clk`` and 0.6 ns on ``hclk``, the hold uncertainty 0.05 ns on both. ``upa_func.sdc`` and
+``upa_shift.sdc`` hold all of it for the block's netlist.
+
+Resets
+------
+
+Each reset is asserted asynchronously. ``rst_n`` is released through a two-flop synchronizer on
+``clk``. ``hresetn`` must be released in step with ``hclk``, as AMBA requires. Either reset must
+be held low for at least 40 ns (two ``hclk`` cycles). The specification (Kakinada-UPA
+specification, Resets) gives the full behaviour.
+
+.. list-table:: One reset alone
+   :header-rows: 1
+
+   * - reset
+     - core (``clk``)
+     - fabric (``hclk``)
+   * - ``rst_n``
+     - pipeline emptied, frame in progress lost, core registers at reset values, ``ENABLE``
+       clear
+     - accesses that need the core get ERROR until ``CORE_READY`` is 1 again; interrupt status
+       and enable kept
+   * - ``hresetn``
+     - frames continue; an access that the core has already taken completes and its response is
+       dropped, and frame-done events in the meantime are not reported
+     - slave, interrupt status and enable at reset values
+
+No reset raises an interrupt, and memory contents survive both.
+
+Test
+----
+
+The block has full scan with nine chains. Chain *n* runs from ``scan_in_n`` to ``scan_out_n``,
+and no chain mixes the two clocks.
+
+.. list-table:: Scan chains of the final netlist
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 7
+     - ``clk``
+     - 970, except chain 3 with 971
+   * - 8
+     - ``hclk``
+     - 158
+
+For shift, ``test_mode`` and ``scan_en`` are held high and both clock ports carry the 25 MHz
+shift clock. ``scan_en`` selects the scan inputs of the flops and enables every clock gate.
+``test_mode`` bypasses both reset synchronizers, so that the tester drives every clear straight
+from ``rst_n`` and ``hresetn``, and holds the SRAM enables off, so that neither scan capture nor
+shift disturbs the arrays. In the application the chip ties ``test_mode``, ``scan_en`` and
+every ``scan_in_*`` to constants and leaves the ``scan_out_*`` unconnected.
+
+The SRAMs are not reachable from the ports for test. The SRAM wrappers tie their BIST and
+unused pins as follows, so the arrays are covered neither by scan nor by a BIST of the chip.
+
+.. list-table:: SRAM tie-offs
+   :header-rows: 1
+
+   * - SRAMs
+     - pins
+     - tied to
+   * - all
+     - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``,
+       ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+   * - all
+     - ``A_DLY`` (and ``B_DLY`` on two-port macros)
+     - 1
+   * - two-port (read on A, write on B)
+     - ``A_WEN``, ``A_DIN``, ``A_BM``, ``B_REN``
+     - 0
+   * - two-port
+     - ``B_BM``
+     - all ones; ``B_DOUT`` unused
+
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - block view
+     - SRAM timing inside the view
+   * - setup
+     - slow, 1.08 V, 125 C
+     - ``upa_slow_1p08V_125C.lib``, or ``upa.v`` with ``upa_slow.spef``
+     - RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C
+   * - hold
+     - fast, 1.32 V, -40 C
+     - ``upa_fast_1p32V_m40C.lib``, or ``upa.v`` with ``upa_fast.spef``
+     - RM_IHPSG13_*_c2_bm_bist_fast_1p32V_m55C
+   * - typical
+     - 1.20 V, 25 C
+     - none
+     -
+
+The kit has no SRAM view at -40 C, so the fast view pairs the standard cells at -40 C with the
+SRAMs at -55 C. The views are written in functional mode, with ``test_mode`` and ``scan_en``
+low, each corner in a session of its own, from the constraints without the ports' driving
+cells. They were made with the flow's standard-cell Liberty (the OpenROAD flow's copy of the
+kit's cells, revision 0.1.3). The kit's own ``libs.ref`` carries revision 0.1.4, with which the
+same netlist, parasitics and constraints give a worst setup slack of -0.310 ns at the slow
+corner instead of -0.196 ns, so the chip must time the block with the flow's revision.
+
+The models are estimates. Beside flat timing of the routed block with the same constraints and
+parasitics, their setup and hold are smaller by up to 0.20 ns at the slow corner and 0.08 ns at
+the fast corner, their earliest clock-to-output is later by up to 0.27 ns and 0.11 ns, and
+their latest clock-to-output earlier by up to 0.21 ns and 0.09 ns, the largest on the scan
+outputs (run record Liberty views against the routed block). Every difference is optimistic
+for the chip, so a chip timed with the models should keep 0.3 ns of margin on the block's ports
+at the slow corner and 0.12 ns at the fast corner. For sign-off the chip should time the
+block's netlist with its SPEF and ``upa_func.sdc`` or ``upa_shift.sdc``. Read in OpenSTA alone
+with the flow's standard-cell Liberty and the kit's SRAM views, those give the block's
+sign-off figures at the slow corner: worst setup slack -0.196 ns, worst hold slack +0.189 ns.
+The setup slack is still negative on this database.
