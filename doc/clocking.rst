@@ -5,8 +5,9 @@ The core clock ``clk`` enters at the middle of the west edge and is carried by a
 placed buffers to stations along a spine in the standard-cell strip and along ribs in the
 channels between the SRAMs. Each station drives a tap, and the tree builder makes a tree below
 each tap. Every clock gate is cloned so that each copy drives at most four registers directly,
-and pad buffers bring the early branches up to the latest one. The SRAM clock pins hang on the
-same tree as the registers. The fabric clock ``hclk`` has a small tree of its own.
+and pad buffers bring the early branches up to within 0.1 ns of the latest one. The SRAM clock
+pins hang on the same tree as the registers, each behind a buffer of its own. The fabric clock
+``hclk`` has a small tree of its own, whose leaves are bounded in span.
 
 The flow builds all of it by query, in ``flow/clock_trunk.tcl`` (before the builder),
 ``flow/clock_balance.tcl`` (after it, from ``flow/post_cts.tcl``) and ``flow/clock_rc.tcl``.
@@ -81,21 +82,55 @@ the tree if any register, SRAM or clock gate has no clock net.
 The 128 gates become 3,963 (``u_fft/u_stage5/u_slot_gate`` alone 695), and their enables fan out
 as widely. ``repair_design`` buffers them after the tree, before timing repair.
 
+Copies of up to eight registers, the kit's fanout limit, within 45 um, leave 2,982 gates and
+save a quarter of the enables' buffers (1,046 against 1,394) and 1 to 2% of the global route's
+wire length. They are not used. The kit's clock gates come in one drive strength only, and with
+seven or eight registers over up to 42 um of wire, about 480 register clock pins came out over
+the 150 ps slew limit at the typical corner after global routing (172 ps at worst). With four
+registers a copy, the worst register clock pin is at 108 ps.
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
 The builder puts SRAMs on a macro tree of their own. Their clock pins are therefore taken off
-``clk`` before the tree is built, and afterwards each is connected to the nearest leaf buffer of
-the tree that has room and is not behind a gate. Each SRAM pin is then padded on its own.
+``clk`` before the tree is built. Afterwards each pin gets an ``sg13g2_buf_8`` of its own
+(``clk_sram_<n>_buf``), placed on the pin, whose input is connected to the nearest net of the
+builder's trees that has fewer than eight loads and is not behind a gate. Each SRAM pin is then
+padded on its own, with the pads in front of its buffer.
+
+Hung directly on the nearest free leaf, the modem table's two pins were 511 and 521 um from
+their leaf buffer, and that wire gave ``B_CLK`` a slew of 0.417 ns at the typical corner in
+sign-off. With the buffer on the pin, the long wire ends at a buffer input. The buffer's input
+may go on any level of the tree rather than on a leaf only, because on a leaf the extra stage
+raised the latest arrival of the tree from 2.139 to 2.204 ns before balancing.
+
+Fabric clock
+~~~~~~~~~~~~
+
+The 158 ``hclk`` registers lie within about 600 by 480 um at the south edge. The builder
+clusters the registers of larger nets only (a net of 160 registers got no leaf buffers, one of
+360 got 56). On a smaller net it hangs the registers directly on the end points of its H-tree,
+which it fills by count rather than by distance. One register
+ended 443 um from its leaf buffer, with a clock slew over the kit's 150 ps at the typical corner.
+Before the builder runs, ``flow/clock_trunk.tcl`` therefore splits the registers into leaves of
+at most eight that lie within 80 um of each other (half perimeter), in the same way as the gate
+copies, and puts an ``sg13g2_buf_8`` (``hclk_leaf_<n>_buf``) in the middle of each. The builder
+then makes the tree above the 37 leaf buffers.
 
 Balancing
 ~~~~~~~~~
 
-Pads are ``sg13g2_buf_8``, counted at 0.1 ns each. Top down, each buffer or gate whose
+Pads are ``sg13g2_buf_8``, counted at 0.107 ns each. Top down, each buffer or gate whose
 registers all end early gets pads in front of its input, as many as fit below the latest
-register of the whole tree, counting those already put in above it. An SRAM pin, alone on its
-leaf with registers, is padded on its own. There are at most three rounds, each after
-legalizing.
+register of the whole tree less a slack of 0.1 ns, counting those already put in above it. A
+branch that ends within the slack gets none. An SRAM pin is padded on its own, in front of its
+buffer. There are at most three rounds, each after legalizing.
+
+Padded all the way up to the latest register, the tree took 2,072 pads, which drew 20.1 mW of
+the tree's 69.9 mW at the typical corner in sign-off. The slack of 0.1 ns, about one pad,
+brought that to 1,589 pads and lowered the insertion delay from 2.168 to 2.066 ns, with the
+skew at 0.447 ns. A slack of 0.15 ns gave 1,601 pads, since a lower aim leaves more of the
+padding to the smaller branches further down.
 
 Wire parasitics
 ~~~~~~~~~~~~~~~
@@ -136,12 +171,12 @@ it adds up as follows.
 The farthest tap (``clk_tap_rib_2_2``, at the east end of the channel between the banks) is
 reached at 1.38 ns. This leaves about 0.7 ns to the limit.
 
-For the skew, let *T* be the latest late arrival and *d* the largest lead of a gate pin over
-its registers (0.23 ns). Every sink ends above the floor, *T* - *d* - 0.03, in late arrival, and
-its early arrival is 0.95/1.05 of that. The skew is then 0.095 *T* + 0.905 (*d* + 0.03), or 0.43 ns at
-*T* = 2.0 ns. Pads that cannot lift a sink to the floor without overshooting the top, and the
-builder's own spread within a leaf, add about 0.05 ns. That is 0.48 ns, 0.12 ns below the
-limit.
+For the skew, let *T* be the latest late arrival, *s* the pad slack (0.1 ns) and *d* the
+largest lead of a gate pin over its registers (0.23 ns). Every sink ends above the floor,
+*T* - *s* - *d* - 0.03, in late arrival, and its early arrival is 0.95/1.05 of that. The skew is
+then 0.095 *T* + 0.905 (*s* + *d* + 0.03), or 0.52 ns at *T* = 2.0 ns. Pads that cannot lift a
+sink to the floor without overshooting the top, and the builder's own spread within a leaf, add
+about 0.05 ns. That is 0.57 ns, 0.03 ns below the limit, and it sets the slack.
 
 Settings
 --------
@@ -167,12 +202,24 @@ Settings
    * - ``UPA_CTS_GATE_FANOUT``
      - 4
      - registers of one gate copy
+   * - ``UPA_CTS_GATE_SPAN``
+     - 30 um
+     - largest half perimeter of a gate copy's registers
+   * - ``UPA_CTS_HCLK_BUFFER``
+     - ``sg13g2_buf_8``
+     - ``hclk`` leaf buffer
+   * - ``UPA_CTS_HCLK_SPAN``
+     - 80 um
+     - largest half perimeter of an ``hclk`` leaf
    * - ``UPA_CTS_PAD_BUFFER``
      - ``sg13g2_buf_8``
      - pad cell
    * - ``UPA_CTS_PAD_STEP``
-     - 0.1 ns
+     - 0.107 ns
      - delay a pad is counted at
+   * - ``UPA_CTS_PAD_SLACK``
+     - 0.1 ns
+     - how far below the latest register a branch may end without a pad
    * - ``CTS_ARGS``
      - ``-sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150
        -macro_clustering_size 8 -macro_clustering_max_diameter 50 -buf_list sg13g2_buf_16``
@@ -204,10 +251,24 @@ kind including the gates, and fails if a register or SRAM pin is on neither ``cl
 ``hclk``, or a limit is passed. ``hclk`` is shown beside
 it, with no limit.
 
-``check-balance`` takes the ``D`` pins of the registers below ``u_fft/u_stage1`` to
-``u_fft/u_stage11`` and the twiddle multipliers ``u_fft/u_twiddle3``, ``u_twiddle6`` and
-``u_twiddle9``, by their hierarchical names, and reports the worst setup slack of each. It fails
-if the largest and smallest differ by more than 1.0 ns, or a stage has no timed endpoint.
+``check-balance`` compares the transform units (``u_fft/u_stage1`` to ``u_stage11`` and the
+twiddle multipliers ``u_twiddle3``, ``u_twiddle6`` and ``u_twiddle9``) at their boundaries. A
+unit's boundary registers are those whose output cones, followed through logic to the next
+registers, clock gates, SRAM pins or ports, end in another unit, so their ``D`` pins close the
+unit's own logic where it hands its result on. The check reports the worst setup slack of each
+unit's boundary and fails if the largest and smallest differ by more than 1.0 ns or a unit has
+no timed boundary register. The worst slack of the unit's other registers is printed beside it
+and not compared: among them are the SRAM read captures of the delay lines, whose paths start
+with the macro's read (6.4 ns at the slow corner for ``RM_IHPSG13_1P_512x64_c2_bm_bist``, from
+its Liberty view ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C``) and cannot be balanced
+by register levels. Scan inputs are not followed, because the chain order is not data flow.
+
+``scripts/clock_power.py`` (run with ``openroad -python``) sorts the cells of both trees in a
+routed database into trunk, builder's buffers and dummy loads, gate copies, pads, SRAM buffers
+and ``hclk`` leaves by name, and adds up the sign-off command's per-instance power for each.
+Given the activity file and the typical Liberty, it also estimates the share of the registers'
+internal power that their clock pins draw. It exits with 1 if a cell of the tree has no power
+row.
 
 Results
 -------

@@ -42,26 +42,29 @@ proc clock_tree {net registers} {
   return $tree
 }
 
-# SRAM clock pins back on clk, each on the nearest leaf that drives only registers and has room
-set leaves {}
+# SRAM clock pins back on clk, each through a buffer of its own on the pin
+# Hung directly on the nearest free leaf, a pin lay up to 521 um from its driver, with a slew of
+# 0.42 ns at the typical corner. The buffer takes that wire. Its input may go on any net of the
+# builder's trees that has room and is not behind a gate, because behind a leaf the extra stage
+# ended after the registers, and the pads bring it up.
+set hooks {}
 set nets [list $clock]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
   set loads [sink_inputs $net]
-  set flops 0
   foreach term $loads {
     set output [[$term getInst] getFirstOutput]
-    if {[dict exists $registers $term]} {
-      incr flops
-    } elseif {[is_buffer [$term getInst]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {![dict exists $registers $term] && [is_buffer [$term getInst]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend nets [$output getNet]
     }
   }
-  if {$flops > 0 && $flops == [llength $loads] && $flops < 8} {
-    lappend leaves $net
+  if {[llength $loads] < 8 && ![string match clk_* [$net getName]] && $net ne $clock} {
+    lappend hooks $net
   }
 }
+
+set index 0
 foreach pin [all_registers -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
   if {![[[$term getInst] getMaster] isBlock] || [$term getNet] ne "NULL"} {
@@ -69,7 +72,7 @@ foreach pin [all_registers -clock_pins] {
   }
   lassign [$term getAvgXY] found x y
   set best ""
-  foreach net $leaves {
+  foreach net $hooks {
     if {[llength [sink_inputs $net]] >= 8} {
       continue
     }
@@ -80,7 +83,15 @@ foreach pin [all_registers -clock_pins] {
       set nearest $net
     }
   }
-  $term connect $nearest
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(UPA_CTS_PAD_BUFFER)] clk_sram_${index}_buf]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clk_sram_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm X] connect $output
+  $term connect $output
+  incr index
   puts [format "clock balance: %s on %s, %.0f um from its driver" [$term getName] [$nearest getName] \
     [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
@@ -142,9 +153,11 @@ proc pad {net tree arrivals target added step} {
 
 # padding in rounds, each legalized before the next is timed, since the pads are counted at a
 # nominal delay and legalizing moves them; the target stays that of the first round, or the
-# overshoot of one round would raise it for the next
+# overshoot of one round would raise it for the next. Branches are padded up to the target less
+# UPA_CTS_PAD_SLACK, which the skew limit can spare, and those within it get no pad.
 set_propagated_clock [all_clocks]
 set step $::env(UPA_CTS_PAD_STEP)
+set slack $::env(UPA_CTS_PAD_SLACK)
 set target ""
 for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
@@ -161,7 +174,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set target $latest
   }
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  set count [pad $clock $tree $arrivals $target 0.0 $step]
+  set count [pad $clock $tree $arrivals [expr {$target - $slack}] 0.0 $step]
   puts [format "clock balance: round %d, registers from %.3f to %.3f ns, %d pad buffers" $round $earliest $latest $count]
   if {$count == 0} {
     break

@@ -37,9 +37,12 @@ proc place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc clock_buffer {name x y input} {
+proc clock_buffer {name x y input {master ""}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(UPA_CTS_BUFFER)] ${name}_buf]
+  if {$master eq ""} {
+    set master $::env(UPA_CTS_BUFFER)
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
   place $inst $x $y
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -137,7 +140,7 @@ set flops {}
 set gates {}
 set clones 0
 set size $::env(UPA_CTS_GATE_FANOUT)
-set span 30
+set span $::env(UPA_CTS_GATE_SPAN)
 foreach term [inputs $clock] {
   if {[dict exists $registers $term]} {
     lappend flops $term
@@ -165,6 +168,17 @@ foreach term [inputs $clock] {
     lappend gates [$clone findITerm [[$term getMTerm] getName]]
     incr clones
   }
+}
+
+# hclk leaves, each a buffer in the middle of at most eight registers
+# Left to itself, the builder clusters only the registers of larger nets and hung these straight
+# on its H-tree's end points, which it fills by count, one of them 443 um from its buffer. The
+# leaves bound the distance, and the builder makes the tree above their buffers.
+set fabric [[$block findBTerm hclk] getNet]
+set leaves 0
+foreach group [clusters [inputs $fabric] 8 $::env(UPA_CTS_HCLK_SPAN)] {
+  move $group [clock_buffer hclk_leaf_$leaves {*}[middle $group] $fabric $::env(UPA_CTS_HCLK_BUFFER)]
+  incr leaves
 }
 
 # Two copies placed on the same point made the builder drop one of them as a sink, which left
@@ -275,5 +289,5 @@ foreach {name x y region net} $stations {
 # reads CTS_ARGS after this hook
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
-puts [format "clock trunk: %d stations %.0f um apart, %d channels, %d gates after %d clones, %d nets for the builder" \
-  [expr {[llength $stations] / 5}] $pitch [llength $channels] [llength $gates] $clones [llength $tree_nets]]
+puts [format "clock trunk: %d stations %.0f um apart, %d channels, %d gates after %d clones, %d hclk leaves, %d nets for the builder" \
+  [expr {[llength $stations] / 5}] $pitch [llength $channels] [llength $gates] $clones $leaves [llength $tree_nets]]

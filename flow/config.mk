@@ -103,8 +103,12 @@ export PRE_CTS_TCL = $(UPA_FLOW)/clock_trunk.tcl
 export UPA_CTS_BUFFER = sg13g2_buf_16
 export UPA_CTS_PITCH = 400
 export UPA_CTS_GATE_FANOUT = 4
+export UPA_CTS_GATE_SPAN = 30
+export UPA_CTS_HCLK_BUFFER = sg13g2_buf_8
+export UPA_CTS_HCLK_SPAN = 80
 export UPA_CTS_PAD_BUFFER = sg13g2_buf_8
 export UPA_CTS_PAD_STEP = 0.107
+export UPA_CTS_PAD_SLACK = 0.1
 # CTS_ARGS stands in for CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the kit's fanout limit of 8
 # is repeated here; clock_trunk.tcl adds the nets to build
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \

@@ -31,6 +31,35 @@ was not changed for this.
    * - testbench (``upa_tb``)
      - one expected word flipped in a copy of the saturation case
      - ``BENCH FAIL ... read 87ffffff, expected 87fffffe``
+   * - ``scripts/check_stage_balance.tcl`` (``make check-balance``)
+     - the routed database of the 69cf977 layout with the 9e47940 ECO, whose
+       rotation stages miss the boundary balance
+     - ``MISS spread 3.228 ns, limit 1.000 ns``, ``check-balance: FAIL``,
+       exit 1
+   * - ``scripts/stage_slack.tcl``
+     - a copy of the synthesized netlist with ``u_twiddle6`` renamed
+     - ``u_twiddle6  MISS no such unit``, exit 1
+   * - ``scripts/sram_outputs.tcl``
+     - a copy of the synthesized netlist whose macros have other cell names
+     - ``sram-outputs: FAIL, no SRAM macro``, exit 1
+   * - ``scripts/rc_correlation.py``
+     - the flow's SPEF cut short at 20 MB
+     - ``rc_correlation: FAIL 440 path nets missing from flow extraction``,
+       exit 1
+   * - ``scripts/clock_power.py``
+     - the first 100,000 rows of the sign-off's power table
+     - ``clock_power: 2 instances of the clock network have no power row``,
+       exit 1
+   * - ``scripts/check_lef.py`` (``make views``)
+     - four copies of the abstract: wrong size, the Metal5 obstruction
+       removed, a supply pin moved to TopMetal2, a pin moved off its edge
+     - a ``MISS`` line for each, exit 1
+   * - ``flow/views_sdc.tcl`` check (``make views``)
+     - a generated SDC with the sample budget changed from 3.5 to 3.4 ns
+     - a difference against the project's constraints, exit 1
+   * - ``scripts/unit_size.py``
+     - a netlist with a cell that no Liberty file knows
+     - exit 1
 
 The testbench's checks were also run against a stand-in of the design with
 twelve planted faults (a held upper half kept across a page going live, an
