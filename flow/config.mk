@@ -92,10 +92,11 @@ export POST_GLOBAL_PLACE_TCL = $(UPA_FLOW)/global_connect.tcl
 export POST_RESIZE_TCL = $(UPA_FLOW)/global_connect.tcl
 
 # scan chains, stitched by location once the cells have their first places, so that the new
-# ports are placed with the others. Timing-driven placement moves the flops again, and each
-# chain is put in order once more before repair.
+# ports are placed with the others. Timing-driven placement moves the flops again, the SRAM
+# read captures go beside their macro's pins (sram_capture.tcl), and each chain is put in order
+# once more before repair.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPA_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(UPA_FLOW)/scan_reorder.tcl
+export PRE_RESIZE_TCL = $(UPA_FLOW)/pre_resize.tcl
 export UPA_SCAN_MAX_LENGTH = 1000
 
 # clock tree: own trunk and stations, the builder's trees below the taps and gates
