@@ -67,6 +67,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # macros
 export MACRO_PLACE_HALO = 10 10
+# the same halo for the SRAM read captures placed at the pins, in a stage that ORFS gives no
+# MACRO_PLACE_HALO
+export UPA_MACRO_HALO = 10
 export MACRO_PLACEMENT_TCL = $(UPA_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(UPA_FLOW)/tapcell.tcl
 

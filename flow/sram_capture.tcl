@@ -6,7 +6,7 @@
 # the modem table's A_DOUT pins and round the macro, which left the read 0.59 ns short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {round(([lindex $::env(MACRO_PLACE_HALO) 0] + 1.0) * $dbu)}]
+set clearance [expr {round(($::env(UPA_MACRO_HALO) + 1.0) * $dbu)}]
 
 proc capture_registers {net} {
   set registers {}
