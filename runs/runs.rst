@@ -214,3 +214,93 @@ Runs
      - 0 (DRC deck)
      -
      - eco_rework.rst
+   * - transform rebalanced, synthesis
+     - d67f349
+     - synthesis, unit boundaries timed without wires
+     - boundary slacks 5.021 to 5.484
+     -
+     -
+     -
+     -
+     - 1,848,931 (with SRAMs)
+     - stage_pipeline.rst
+   * - fitted layer RC, trial on the 69cf977 placement
+     - 69cf977 with flow/layer_rc.tcl
+     - global route
+     - -0.092 (fitted RC)
+     - -0.20
+     - +0.100
+     - 0
+     -
+     - 1,428,370
+     - rc_correlation.rst
+   * - hclk leaves and SRAM pin buffers, trial on the 69cf977 placement
+     - 69cf977 with the clock changes of 3319134
+     - global route
+     - -0.157 (platform RC)
+     - -0.295
+     - +0.101
+     - 0
+     -
+     -
+     - clock_tree_hclk.rst
+   * - gate copies of eight registers, trial (rejected)
+     - 69cf977 with copies of 8
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - clock_tree_hclk.rst
+   * - two ECO rounds on the 69cf977 layout
+     - 69cf977 routed, 42ee924 ECO
+     - second round's reroute, stopped by hand
+     - -0.20 (ECO extraction, second round's input)
+     - -2.36
+     - +0.05
+     -
+     -
+     -
+     - rebalanced_run.rst
+   * - rebalanced transform, fitted RC, global route
+     - 42ee924
+     - global route
+     - -0.363 (fitted RC)
+     - -1.00
+     - +0.100
+     - 0
+     -
+     -
+     - rebalanced_run.rst
+   * - rebalanced transform, fitted RC, routed
+     - 42ee924
+     - routed, ECO's extraction
+     - -0.34
+     - -5.29
+     - +0.04
+     - 0
+     - 0 (router)
+     -
+     - rebalanced_run.rst
+   * - rebalanced transform, fitted RC, two ECO rounds
+     - 42ee924
+     - GDS, sign-off
+     - -0.367 (sign-off, func, slow)
+     - -14.36
+     - +0.055
+     - 0
+     - 0 (DRC deck)
+     - 1,547,690
+     - rebalanced_run.rst
+   * - SRAM capture placement, first start
+     - fdbe9c6
+     - stopped at placement repair (no ``MACRO_PLACE_HALO`` in that stage)
+     -
+     -
+     -
+     -
+     -
+     -
+     - final_run.rst

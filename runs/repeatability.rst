@@ -1,0 +1,44 @@
+Repeatability of the flow
+=========================
+
+Runs of the same inputs are compared stage by stage by the checksums of the databases that
+each stage writes, at 8 threads (``NUM_CORES`` and ``OR_SEED`` are fixed in
+``flow/config.mk``). A stage's database can only be equal in two runs if the netlist, the
+configuration and the scripts that reach that stage are equal, so each pair below is compared
+up to the first stage whose inputs differ by design::
+
+    md5sum build/flow/results/ihp-sg13g2/upa/base/<stage>.odb
+
+.. list-table:: Databases of runs on this machine
+   :header-rows: 1
+
+   * - pair of runs
+     - inputs equal up to
+     - equal databases
+   * - e596c54 and 69cf977
+     - placement (69cf977 changed the clock tree step)
+     - ``1_2_yosys.v``, ``2_1_floorplan``, ``2_floorplan``, ``3_1`` to ``3_5``, ``3_place``
+   * - 42ee924 and 3319134
+     - placement (3319134 changed the clock tree step)
+     - ``1_2_yosys.v``, ``2_1_floorplan``, ``2_floorplan``, ``3_1``, ``3_2``, ``3_3``,
+       ``3_4``, ``3_5``, ``3_place``
+   * - 3319134 and 4fee8f4
+     - global placement (4fee8f4 moves the SRAM read captures before the placement repair)
+     - ``1_2_yosys.v``, ``2_floorplan``, ``3_3_place_gp``
+
+Synthesis, floorplan, global placement, placement repair and detailed placement therefore
+repeat exactly on one machine at 8 threads, with either set of layer RC values, and with
+other runs loading the machine at the same time.
+
+Across machines the record is weaker. The freeze run and the clean run of the same commit
+(e8e0ded) were made on two machines of the same kind. Their global routes and the detailed
+router's results were equal figure for figure (Full run at RTL freeze, and Clean run of make
+signoff), but the flow's final setup slack read -3.02 ns and -3.04 ns, and the
+sign-off after one ECO round -1.391 ns and -1.127 ns. The first difference therefore lies in
+the router's wires or in the ECO, and it was not located further: no database of the first
+machine was kept.
+
+Not yet shown: two runs of identical inputs on this machine through the clock tree, detailed
+routing and the ECO. Until that is done, a figure of this project holds for the commit and
+the machine that made it, and a repeat on another machine may differ by the 0.26 ns seen
+above at the slow corner after the ECO.
