@@ -67,9 +67,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # macros
 export MACRO_PLACE_HALO = 10 10
-# the same halo for the SRAM read captures placed at the pins, in a stage that ORFS gives no
-# MACRO_PLACE_HALO
-export UPA_MACRO_HALO = 10
 export MACRO_PLACEMENT_TCL = $(UPA_FLOW)/macro_place.tcl
 export TAPCELL_TCL = $(UPA_FLOW)/tapcell.tcl
 
@@ -95,11 +92,10 @@ export POST_GLOBAL_PLACE_TCL = $(UPA_FLOW)/global_connect.tcl
 export POST_RESIZE_TCL = $(UPA_FLOW)/global_connect.tcl
 
 # scan chains, stitched by location once the cells have their first places, so that the new
-# ports are placed with the others. Timing-driven placement moves the flops again, the SRAM
-# read captures go beside their macro's pins (sram_capture.tcl), and each chain is put in order
-# once more before repair.
+# ports are placed with the others. Timing-driven placement moves the flops again, and each
+# chain is put in order once more before repair.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UPA_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(UPA_FLOW)/pre_resize.tcl
+export PRE_RESIZE_TCL = $(UPA_FLOW)/scan_reorder.tcl
 export UPA_SCAN_MAX_LENGTH = 1000
 
 # clock tree: own trunk and stations, the builder's trees below the taps and gates
