@@ -304,3 +304,43 @@ Runs
      -
      -
      - final_run.rst
+   * - SRAM capture placement
+     - 4fee8f4
+     - global route, stopped with one Metal5 overflow (GRT-0116)
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - final_run.rst
+   * - clean run, global route
+     - 3319134
+     - global route
+     - -0.157 (fitted RC)
+     - -0.79
+     - +0.101
+     - 0
+     -
+     -
+     - final_run.rst
+   * - clean run, routed
+     - 3319134
+     - routed, ECO's extraction
+     - -0.30
+     - -5.29
+     - +0.03
+     - 0
+     - 0 (router)
+     -
+     - final_run.rst
+   * - clean run, two ECO rounds
+     - 3319134
+     - GDS, sign-off, views
+     - -0.312 (sign-off, func, slow)
+     - -11.02
+     - +0.057
+     - 0
+     - 0 (DRC deck)
+     - 1,527,387
+     - final_run.rst
