@@ -8,8 +8,8 @@ signal pins are on Metal2 and Metal3 at three of its edges, and it is supplied t
 TopMetal1 straps. The ports and registers are described in the interface description
 (Kakinada-UPA interface).
 
-The figures below are from the routed database of the run record ECO with strong buffers and
-unrouted changes (layout of commit 69cf977, ECO of 9e47940), unless stated otherwise. Figures
+The figures below are from the routed database of the run record Clean run of 3319134 (the
+database that ``make signoff`` of the current commit rebuilds), unless stated otherwise. Figures
 that rest on the Liberty models or on the typical corner alone are marked as estimates.
 
 Hand-off
@@ -94,134 +94,146 @@ Outline 1510.56 x 2391.48 um, origin at (0.00, 0.00).
      - 1796.34
    * - west
      - Metal3
-     - ``smp_q[11:0]``
-     - input
-     - 12
-     - 2158.38 to 2229.78
-   * - west
-     - Metal3
      - ``smp_i[11:0]``
      - input
      - 12
-     - 2177.70 to 2231.46
-   * - north
-     - Metal2
-     - ``scan_in_2``
+     - 2155.86 to 2233.14
+   * - west
+     - Metal3
+     - ``smp_q[11:0]``
      - input
-     - 1
-     - 32.16
+     - 12
+     - 2181.06 to 2232.30
    * - north
      - Metal2
      - ``scan_in_3``
      - input
      - 1
-     - 44.64
-   * - north
-     - Metal2
-     - ``scan_out_1``
-     - output
-     - 1
-     - 46.56
+     - 22.56
    * - north
      - Metal2
      - ``scan_out_2``
      - output
      - 1
-     - 54.24
-   * - north
-     - Metal2
-     - ``scan_in_4``
-     - input
-     - 1
-     - 88.80
-   * - north
-     - Metal2
-     - ``scan_out_3``
-     - output
-     - 1
-     - 104.16
+     - 36.00
    * - north
      - Metal2
      - ``scan_in_0``
      - input
      - 1
-     - 124.32
-   * - north
-     - Metal2
-     - ``scan_in_1``
-     - input
-     - 1
-     - 269.28
-   * - north
-     - Metal2
-     - ``scan_out_0``
-     - output
-     - 1
-     - 270.24
-   * - north
-     - Metal2
-     - ``scan_in_5``
-     - input
-     - 1
-     - 345.12
-   * - north
-     - Metal2
-     - ``scan_out_4``
-     - output
-     - 1
-     - 359.52
-   * - north
-     - Metal2
-     - ``scan_in_6``
-     - input
-     - 1
-     - 588.96
+     - 80.16
    * - north
      - Metal2
      - ``scan_out_5``
      - output
      - 1
-     - 605.28
+     - 206.88
    * - north
      - Metal2
-     - ``scan_in_7``
+     - ``scan_in_6``
      - input
      - 1
-     - 611.04
+     - 251.04
    * - north
      - Metal2
-     - ``scan_out_6``
+     - ``scan_in_1``
+     - input
+     - 1
+     - 300.96
+   * - north
+     - Metal2
+     - ``scan_out_0``
      - output
+     - 1
+     - 313.44
+   * - north
+     - Metal2
+     - ``scan_in_5``
+     - input
+     - 1
+     - 531.36
+   * - north
+     - Metal2
+     - ``scan_out_4``
+     - output
+     - 1
+     - 547.68
+   * - north
+     - Metal2
+     - ``scan_in_4``
+     - input
      - 1
      - 616.80
    * - north
      - Metal2
-     - ``scan_en``
-     - input
+     - ``scan_out_3``
+     - output
      - 1
-     - 701.28
-   * - north
-     - Metal2
-     - ``test_mode``
-     - input
-     - 1
-     - 702.24
+     - 630.24
    * - north
      - Metal2
      - ``scan_in_8``
      - input
      - 1
-     - 703.20
+     - 658.08
+   * - north
+     - Metal2
+     - ``scan_out_7``
+     - output
+     - 1
+     - 663.84
+   * - north
+     - Metal2
+     - ``scan_en``
+     - input
+     - 1
+     - 697.44
+   * - north
+     - Metal2
+     - ``test_mode``
+     - input
+     - 1
+     - 698.40
    * - north
      - Metal2
      - ``scan_out_8``
      - output
      - 1
+     - 699.36
+   * - north
+     - Metal2
+     - ``scan_in_7``
+     - input
+     - 1
+     - 700.32
+   * - north
+     - Metal2
+     - ``scan_in_2``
+     - input
+     - 1
+     - 701.28
+   * - north
+     - Metal2
+     - ``scan_out_9``
+     - output
+     - 1
+     - 702.24
+   * - north
+     - Metal2
+     - ``scan_out_1``
+     - output
+     - 1
+     - 703.20
+   * - north
+     - Metal2
+     - ``scan_out_6``
+     - output
+     - 1
      - 704.16
    * - north
      - Metal2
-     - ``scan_out_7``
-     - output
+     - ``scan_in_9``
+     - input
      - 1
      - 705.12
    * - south
@@ -356,7 +368,7 @@ ring at its pins. The straps run over the whole height of the block, from y = 6.
 um, and the chip connects to them from TopMetal2 through TopVia2.
 
 The static IR drop of the sign-off is 0.10% of the supply (1.2 mV) at the typical corner's
-power of 143.0 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
+power of 149.9 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
 along its whole length, so the figure is an estimate that holds only if the chip's TopMetal2
 grid reaches every one of the 31 VDD and 31 VSS shapes, with vias along their length. The drop
 with the chip's real feed points has not been analyzed.
@@ -405,44 +417,44 @@ timed with the kit's Liberty views RM_IHPSG13_1P_256x64_c2_bm_bist, 1P_512x64, 1
      - skew
    * - ``clk``
      - slow
-     - 7,771
-     - 1.684
-     - 1.949
-     - 2.227
-     - 0.543
+     - 8,746
+     - 1.493
+     - 1.786
+     - 1.989
+     - 0.497
    * - ``clk``
      - fast
-     - 7,771
-     - 0.745
-     - 0.852
-     - 1.043
-     - 0.298
+     - 8,746
+     - 0.657
+     - 0.779
+     - 0.878
+     - 0.221
    * - ``hclk``
      - slow
      - 158
-     - 0.888
-     - 1.084
-     - 1.376
-     - 0.488
+     - 0.951
+     - 1.086
+     - 1.302
+     - 0.352
    * - ``hclk``
      - fast
      - 158
-     - 0.386
-     - 0.503
-     - 0.668
-     - 0.282
+     - 0.396
+     - 0.481
+     - 0.608
+     - 0.212
 
-The latest ``clk`` sink is the modem table's ``B_CLK``. Without a driving cell at the port, as
-in the Liberty models, every arrival is earlier by about 0.1 ns on ``clk`` and 0.26 ns on
-``hclk`` at the slow corner (mean 1.852 and 0.825 ns), and by 0.04 ns and 0.07 ns at the fast
-corner. The models carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on their clock pins, taken without the derates: 1.675 and 2.023 ns on
-``clk`` and 0.675 and 1.051 ns on ``hclk`` at the slow corner, 0.748 and 0.957 ns and 0.333 and
-0.563 ns at the fast corner (estimates).
+The ten SRAM clock pins lie inside the register spread (1.584 to 1.948 ns at the slow corner).
+Without a driving cell at the port, as in the Liberty models, every arrival is earlier by
+about 0.1 ns on ``clk`` and 0.29 ns on ``hclk`` at the slow corner (mean 1.689 and 0.794 ns),
+and by 0.04 ns and 0.08 ns at the fast corner. The models carry the insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on their clock pins, taken without the
+derates: 1.473 and 1.797 ns on ``clk`` and 0.709 and 0.948 ns on ``hclk`` at the slow corner,
+0.656 and 0.800 ns and 0.335 and 0.497 ns at the fast corner (estimates).
 
 The port budgets count from the mean arrival. The registers of the channelizer and the timing
 block that launch ``smp_*`` and ``stb_*`` must therefore be clocked at the block's mean
-``clk`` arrival, 1.95 ns after the edge at the block's pin at the slow corner and 0.85 ns at the
+``clk`` arrival, 1.79 ns after the edge at the block's pin at the slow corner and 0.78 ns at the
 fast corner, and the AHB-Lite fabric at the mean ``hclk`` arrival. An offset between the chip's
 clock at those registers and the block's mean arrival comes off the budgets below.
 
@@ -522,7 +534,7 @@ No reset raises an interrupt, and memory contents survive both.
 Test
 ----
 
-The block has full scan with nine chains. Chain *n* runs from ``scan_in_n`` to ``scan_out_n``,
+The block has full scan with ten chains. Chain *n* runs from ``scan_in_n`` to ``scan_out_n``,
 and no chain mixes the two clocks.
 
 .. list-table:: Scan chains of the final netlist
@@ -531,10 +543,10 @@ and no chain mixes the two clocks.
    * - chains
      - clock
      - flops each
-   * - 0 to 7
+   * - 0 to 8
      - ``clk``
-     - 970, except chain 3 with 971
-   * - 8
+     - 970 or 971 (8,736 flops in all)
+   * - 9
      - ``hclk``
      - 158
 
@@ -595,11 +607,12 @@ The kit has no SRAM view at -40 C, so the fast view pairs the standard cells at 
 SRAMs at -55 C. The views are written in functional mode, with ``test_mode`` and ``scan_en``
 low, each corner in a session of its own, from the constraints without the ports' driving
 cells. They were made with the flow's standard-cell Liberty (the OpenROAD flow's copy of the
-kit's cells, revision 0.1.3). The kit's own ``libs.ref`` carries revision 0.1.4, with which the
-same netlist, parasitics and constraints give a worst setup slack of -0.310 ns at the slow
+kit's cells, revision 0.1.3). The kit's own ``libs.ref`` carries revision 0.1.4, with which,
+on the earlier database of the run record ECO with strong buffers and unrouted changes, the
+same netlist, parasitics and constraints gave a worst setup slack of -0.310 ns at the slow
 corner instead of -0.196 ns, so the chip must time the block with the flow's revision.
 
-The models are estimates. Beside flat timing of the routed block with the same constraints and
+The models are estimates. On that earlier database, beside flat timing of the routed block with the same constraints and
 parasitics, their setup and hold are smaller by up to 0.20 ns at the slow corner and 0.08 ns at
 the fast corner, their earliest clock-to-output is later by up to 0.27 ns and 0.11 ns, and
 their latest clock-to-output earlier by up to 0.21 ns and 0.09 ns, the largest on the scan
@@ -607,6 +620,6 @@ outputs (run record Liberty views against the routed block). Every difference is
 for the chip, so a chip timed with the models should keep 0.3 ns of margin on the block's ports
 at the slow corner and 0.12 ns at the fast corner. For sign-off the chip should time the
 block's netlist with its SPEF and ``upa_func.sdc`` or ``upa_shift.sdc``. Read in OpenSTA alone
-with the flow's standard-cell Liberty and the kit's SRAM views, those give the block's
-sign-off figures at the slow corner: worst setup slack -0.196 ns, worst hold slack +0.189 ns.
-The setup slack is still negative on this database.
+with the flow's standard-cell Liberty and the kit's SRAM views, those gave the block's
+sign-off figures there (worst setup slack -0.196 ns at the slow corner). On the current database
+the sign-off's worst setup slack is -0.312 ns, still negative.
