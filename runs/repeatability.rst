@@ -25,10 +25,17 @@ up to the first stage whose inputs differ by design::
    * - 3319134 and 4fee8f4
      - global placement (4fee8f4 moves the SRAM read captures before the placement repair)
      - ``1_2_yosys.v``, ``2_floorplan``, ``3_3_place_gp``
+   * - 4fee8f4 twice, started 22 minutes apart
+     - every stage
+     - ``1_2_yosys.v`` to ``3_3_place_gp`` by checksum; from ``3_4_place_resized`` on the
+       files differ, but the DEF written from each (``write_def``) is equal line for line at
+       ``3_4_place_resized``, ``4_cts`` and the failed global route, whose congestion report
+       and wire length (6,119,740 um) are the same
 
-Synthesis, floorplan, global placement, placement repair and detailed placement therefore
-repeat exactly on one machine at 8 threads, with either set of layer RC values, and with
-other runs loading the machine at the same time.
+Synthesis, floorplan, placement, the clock tree and global routing therefore repeat exactly
+on one machine at 8 threads, with either set of layer RC values, and with other runs loading
+the machine at the same time. For the pair of 4fee8f4 the database files differ in bytes that
+the DEF does not carry; what they are was not found.
 
 Across machines the record is weaker. The freeze run and the clean run of the same commit
 (e8e0ded) were made on two machines of the same kind. Their global routes and the detailed
@@ -38,7 +45,7 @@ sign-off after one ECO round -1.391 ns and -1.127 ns. The first difference there
 the router's wires or in the ECO, and it was not located further: no database of the first
 machine was kept.
 
-Not yet shown: two runs of identical inputs on this machine through the clock tree, detailed
-routing and the ECO. Until that is done, a figure of this project holds for the commit and
+Not yet shown: two runs of identical inputs on this machine through detailed routing and the
+ECO, since the pair of 4fee8f4 stopped in global routing. Until that is done, a figure of this project holds for the commit and
 the machine that made it, and a repeat on another machine may differ by the 0.26 ns seen
 above at the slow corner after the ECO.
