@@ -243,16 +243,22 @@ repair_design -slew_margin 10 -cap_margin 10
 # round the SRAM column can stay over the limits behind a weak driver (u_regs/_1955_/D at
 # 5.4 ns against 2.51 ns after the freeze run's first round). Each net still over the slew or
 # capacitance limit on its extracted wires gets a strong buffer beside its driver, or beside
-# the load where the load is an SRAM pin. Nets within a fifth of the limits are taken too,
-# because rerouting beside them can push them over (u_modem_acc/s10_newer went from within
-# the limit to 378 fF after the round that first had this step).
-set_max_transition 2.0 [current_design]
-set_max_capacitance 0.24 [current_design]
+# the load where the load is an SRAM pin. Only nets over the limits are taken, since the main
+# flow now repairs on estimates that match extraction. Taking those within a fifth of the
+# limits as well (UPA_ECO_NEAR_LIMIT=1) gave 182 strong buffers and 1,512 rerouted nets on the
+# clean run of 3319134, and that reroute took setup from -0.30 to -0.47 ns.
+set near_limit [expr {[info exists ::env(UPA_ECO_NEAR_LIMIT)] ? $::env(UPA_ECO_NEAR_LIMIT) : 0}]
+if {$near_limit} {
+  set_max_transition 2.0 [current_design]
+  set_max_capacitance 0.24 [current_design]
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -no_line_splits
 set electrical [sta::redirect_string_end]
-set_max_transition 100 [current_design]
-set_max_capacitance 100 [current_design]
+if {$near_limit} {
+  set_max_transition 100 [current_design]
+  set_max_capacitance 100 [current_design]
+}
 set drive_nets {}
 set drive_loads {}
 foreach line [split $electrical "\n"] {
