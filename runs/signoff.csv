@@ -5,16 +5,16 @@ upa,bench_page_read_us,73.84
 upa,bench_sustained_msps,102.407
 upa,bench_workload_end_ns,545833
 upa,bench_workload_start_ns,43366.3
-upa,cell_area_um2,1.52739e+06
+upa,cell_area_um2,1.51858e+06
 upa,core_area_um2,3.45121e+06
 upa,die_area_um2,3.61247e+06
 upa,excepted_endpoints,3343
 upa,exceptions,16
-upa,hold_slack_ns,0.057497
+upa,hold_slack_ns,0.057569
 upa,max_delays_ns,8
 upa,period_ns,8.695
-upa,power_mw,149.948
-upa,setup_slack_ns,-0.311555
+upa,power_mw,149.844
+upa,setup_slack_ns,0.123681
 upa,synth_cells,74517
 upa,timed_endpoints,47709
-upa,wire_length_um,4.12099e+06
+upa,wire_length_um,4.12726e+06
