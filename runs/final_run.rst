@@ -128,9 +128,58 @@ Its first start stopped at the placement repair, because ORFS gives that stage n
 One gcell stayed over after the 30 extra iterations, and the global route was 6.12 m long
 against 5.74 m without the move, since every capture register's output now runs round its
 macro to the logic it feeds. The change was reverted, so that the current commit rebuilds the
-database above. The same placement with 60 congestion iterations is under trial on a branch
-of its own; it is not part of the current commit. Note that in this run the worst paths moved
-away from the SRAM reads once the clock tree gave every SRAM clock pin its own buffer.
+database above up to routing. A second trial on a branch of its own (816eeaf, never part of
+the main line) gave the router 60 congestion iterations. It ended worse, with 104 gcells over
+on Metal4 and 6.14 m of wire::
+
+    Metal4          595567        174965           29.38%             0 /  1 / 104
+
+Moving some 650 registers onto the pin edges of the macros crowds the channels there, and the
+outputs that then run round the macros add about 7% of wire. The reads no longer need the move
+in any case: in this run the worst paths moved away from the SRAM reads once the clock tree
+gave every SRAM clock pin its own buffer.
+
+ECO with only the nets over the limits
+--------------------------------------
+
+The ECO of the current commit (21f5d54) gives strong buffers only to nets over the slew or
+capacitance limits, and ``UPA_ECO_NEAR_LIMIT=1`` restores the step that took nets within a
+fifth of the limits as well. It was first run with that setting on this run's routed
+database as a variant of its own (``make eco FLOW_VARIANT=base ECO_VARIANT=base_eco_exact
+UPA_ECO_NEAR_LIMIT=0``, 8 threads)::
+
+    eco round 1, before repair: setup and hold, worst over both corners
+    worst slack max -0.30
+    eco: 7 strong buffers on nets over the electrical limits
+    eco round 1: 1087 net wires removed ahead of timing repair
+    eco round 2, before repair: setup and hold, worst over both corners
+    worst slack max 0.09
+    tns max 0.00
+    worst slack min 0.06
+    eco: 1 strong buffers on nets over the electrical limits
+
+.. list-table:: Same routed database, ECO's extraction after each round (ns)
+   :header-rows: 1
+
+   * - ECO
+     - before
+     - after round 1
+     - sign-off after round 2
+   * - strong buffers near the limits too (3319134)
+     - -0.30 / -5.29
+     - -0.47 / -2.51
+     - -0.312 / -11.02
+   * - only nets over the limits (21f5d54)
+     - -0.30 / -5.29
+     - +0.09 / 0.00
+     - +0.124 / 0.00, SIGNOFF PASS
+
+On that database the sign-off command, with setup and electrical taken off the pending list,
+gave SIGNOFF PASS with 28 groups passed (setup +0.124 ns, hold +0.058 ns, no pin over the
+electrical limits, clock pins at most 101.4 ps), recorded with ``--record``. The own checks on
+it: clock tree 1.957 and 0.492 ns, pass; scan shift through the 10 chains, pass; stage balance
+1.901 ns, FAIL. The database was made by ``make eco`` from a clean run's routed database and
+the new ECO script, so it is not a clean run of the current commit.
 
 Not checked: the views of this run were compared by ``make views-compare`` but the
 comparison was not yet set against the earlier record (Liberty views against the routed

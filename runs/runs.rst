@@ -344,3 +344,23 @@ Runs
      - 0 (DRC deck)
      - 1,527,387
      - final_run.rst
+   * - SRAM capture placement, 60 congestion iterations
+     - 816eeaf (trial branch)
+     - global route, stopped with 104 Metal4 overflows (GRT-0116)
+     -
+     -
+     -
+     - 104
+     -
+     -
+     - final_run.rst
+   * - clean run's routed database, ECO of 21f5d54
+     - 3319134 routed, 21f5d54 ECO
+     - GDS, sign-off PASS
+     - +0.124 (sign-off, func, slow)
+     - 0.00
+     - +0.058
+     - 0
+     - 0 (DRC deck)
+     - 1,518,578
+     - final_run.rst

@@ -14,44 +14,59 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **not signed off**. RTL freeze is declared at commit
-1c383b2. The outline was fixed then so that cells and macros fill 54% of the
-core at 1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um
-(3,612,474 um2). After freeze, the host response was registered ahead of its
-FIFO (e596c54), for a setup miss that the sign-off reported on the host read
-path.
+The block is **not signed off as a whole**: the sign-off command gives
+SIGNOFF PASS (28 groups) on the best routed database, but the project's
+stage balance script still fails. RTL freeze is declared at commit 1c383b2,
+with the outline fixed so that cells and macros filled 54% of the core at
+1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um (3,612,474 um2).
+Two RTL changes followed freeze, each called for by a report: the host
+response is registered ahead of its FIFO (e596c54, for the sign-off's worst
+setup path on the host read, runs/response_register.rst), and the transform
+is rebalanced with more register levels in the W8 rotations, the twiddle
+multipliers and the delay lines' read (d67f349, for the stage balance,
+runs/stage_pipeline.rst).
 
-`make signoff` on a clean checkout of e8e0ded (freeze RTL) ran to its end in
-1 h 51 min (runs/clean_run.rst): SIGNOFF OPEN, setup at -1.127 ns. The best
-routed database so far is the layout of 69cf977 with the ECO of 9e47940,
-which the current commit rebuilds (runs/eco_rework.rst). The sign-off
-command on it gave SIGNOFF FAIL with 25 groups passed (DRC, LVS, gate-level
-simulation, equivalence, crossings, antennas, routing and IR drop among
-them), setup at -0.196 ns, 7 slew and 1 capacitance misses, and one hclk
-clock pin over its slew limit, which was not yet listed as pending then and
-reads OPEN now that it is. The stage balance script failed at a
-3.620 ns spread, and the clock, latency, four-state, scan and floorplan
-scripts passed. Figures below come from that run unless a row names
-another. Every miss stands in `signoff/pending`.
+Two databases stand behind the table. The clean run is one `make signoff`
+of commit 3319134 on a clean checkout, in one piece with no step by hand
+(runs/final_run.rst): SIGNOFF FAIL there, with setup and one SRAM pin's slew
+open. The best database is that run's routed database with the ECO of
+commit 21f5d54, which gives strong buffers only to nets over the electrical
+limits; it was made by `make eco` on the copied routed database, not by a
+clean run of 21f5d54, and the sign-off command gives it SIGNOFF PASS
+(runs/final_run.rst). `runs/signoff.csv` holds its figures. The RTL,
+constraints and flow of the current commit are those of 21f5d54.
 
-| target | required | measured | source |
-|---|---|---|---|
-| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload, sign-off run of 69cf977 |
-| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,076 for every symbol | `scripts/check_latency.py`, 69cf977 |
-| results bit-exact against the model | all runs | 13 of 13 bench items, 18 of 18 gate-level items | sign-off bench and gatesim, 69cf977 |
-| mutants and coverage | 26 of 30, 14 of 20 in control; 90% lines and branches | 30 of 30 caught (and 1 equivalent), 20 of 20; 99.9% lines, 99.7% branches | sign-off mutants and coverage, 69cf977 |
-| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.196 ns, 30 of 20,352 endpoints (func); -1.127 ns at freeze RTL | sign-off slack, runs/eco_rework.rst (69cf977, 9e47940), runs/clean_run.rst (e8e0ded) |
-| hold, both corners | at least 0 | +0.046 ns | sign-off slack, 69cf977 |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 2.154 ns and 0.505 ns, routed and extracted | `make check-clock`, 69cf977 |
-| clock pin slew | kit limits | 1 hclk pin at 184 ps against 150 ps (typical corner) | sign-off clocks, 69cf977 |
-| fanout, slew, capacitance | fanout at most 24, kit limits | fanout met; 7 slew and 1 capacitance misses at the slow corner, none at the fast | sign-off electrical, 69cf977 |
-| stage balance | worst stage-boundary slacks within 1.0 ns | 3.620 ns spread (u_twiddle3 0.544 ns, u_stage9 4.164 ns) | `make check-balance`, 69cf977 |
-| floorplan | 1.6:1, 54% at RTL freeze | core 1470.24 x 2351.16 um, 54.0% at freeze, 57.7% placed, 65.3% with macros routed | `make check-floorplan`, 69cf977 |
-| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 9 chains (8 on clk, 1 on hclk of 158), every chain shifts on the final netlist | `make scan-sim`, 69cf977 |
-| static IR drop | at most 3% per rail | 0.10%, fed over every block pin (an estimate until the chip's feed points are given) | sign-off ir, 69cf977 |
-| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, antennas clean, DRC and LVS pass | sign-off routing, antenna, drc, lvs, 69cf977 |
-| power | | 143.0 mW with the workload's activity | sign-off power, 69cf977 |
-| size | about 33,000 cells | 73,568 cells at FFT_WIDTH 13, 96,213 placed with tree, scan and repair | sign-off size, 69cf977 |
+| target | required | clean run, 3319134 | best database, 3319134 layout with the ECO of 21f5d54 | source |
+|---|---|---|---|---|
+| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | same RTL | bench workload |
+| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,088 for every symbol | same RTL | `scripts/check_latency.py` |
+| results bit-exact against the model | all runs | 13 of 13 bench items, gate-level runs pass | gate-level runs pass | sign-off bench and gatesim |
+| mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 100% and 100%; 99.9% lines, 99.7% branches | same RTL | sign-off mutants and coverage |
+| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.312 ns, 85 endpoints | +0.124 ns | sign-off slack |
+| hold, both corners | at least 0 | +0.057 ns | +0.058 ns | sign-off slack |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 1.946 ns and 0.481 ns | 1.957 ns and 0.492 ns | `make check-clock` |
+| clock pin slew | 150 ps at typical | 101.3 ps worst | 101.4 ps worst | sign-off clocks |
+| fanout, slew, capacitance | fanout at most 24, kit limits | one SRAM address pin at 0.649 ns against 0.595 ns | all met | sign-off electrical |
+| stage balance | worst stage-boundary slacks within 1.0 ns | 1.918 ns spread | 1.901 ns spread (u_stage2 to u_stage9) | `make check-balance` |
+| floorplan | 1.6:1, 54% at RTL freeze | 68.0% with macros, routed | 67.8% | `make check-floorplan`, sign-off placement |
+| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 10 chains (9 on clk, 1 on hclk of 158), every chain shifts | same | `make scan-sim` |
+| static IR drop | at most 3% per rail | 0.10% | 0.10%, fed over every TopMetal1 pin (an estimate until the chip's feed points are given) | sign-off ir |
+| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, DRC and LVS pass | same | sign-off routing, antenna, drc, lvs |
+| power | | 149.9 mW, clock tree 71.5 mW | 149.8 mW, clock tree 71.5 mW | sign-off power |
+| size | about 33,000 cells | 74,517 cells at FFT_WIDTH 13, 99,080 placed | 98,515 placed | sign-off size |
+
+The clock arrival at the block's sinks for the chip top, by corner, is in
+doc/integration.rst, with the hand-off views that `make views` builds.
+
+## Release 1.0
+
+Release 1.0 of `upa` was first judged on the clean run's database by
+`signoff run signoff/upa.toml --release` at commit a7ddf14: SIGNOFF FAIL,
+27 groups passed, slack and electrical failed, since a release allows
+nothing open. The kit's extra DRC rules were not run, as the command leaves
+them out of a release of over 10,000 cells. The release run on the best database,
+from commit fcc6d40, had not ended when this was written; the hand-off views
+of the clean run are in doc/integration.rst.
 
 ## What is closed and what is open
 
@@ -59,18 +74,29 @@ Closed: the specification and interface description, the bit-exact
 reference model, the full-size RTL, the self-checking testbench (every run
 passes bit-exact, on RTL and on the final netlist), mutants and coverage,
 the constraints for both modes with every crossing listed, scan chains and
-their shift simulation, a designed clock tree that meets its insertion and
-skew targets on the routed layout, the flow to GDS with an ECO stage that
-`make signoff` runs end to end, DRC, LVS and antennas, the floorplan,
-placement and early sign-off checks in CI, and RTL freeze with the outline
-fixed at 54%.
+their shift simulation, the clock trees (insertion, skew and every clock
+pin's slew within target), setup, hold and the electrical limits on the best
+database, estimates that match extraction (routed setup
+within 0.15 ns of global route, runs/rc_correlation.rst), the flow to GDS
+with two ECO rounds that `make signoff` runs end to end, DRC, LVS and
+antennas, the floorplan, the hand-off views with their checks and
+comparison, and the integration notes.
 
-Open: setup at the slow corner (-0.196 ns), 8 slew and capacitance misses,
-one hclk clock pin's slew, the stage balance (which needs the pipeline
-rebalanced in the RTL), a second ECO round, the spread of results between
-layouts of nearly the same netlist (runs/eco_rework.rst), the IR drop with
-the chip's real feed points, and sign-off as a whole. The cell count is more
-than twice the planned 33,000 at the smallest allowed transform word.
+Open:
+
+- stage balance (the one row of `signoff/pending`), 1.901 ns against 1.0 ns
+  after the RTL rebalance brought the synthesized spread to 0.463 ns; the
+  rest is placement and wiring between units.
+- a clean `make signoff` of the current commit in one piece; the best
+  database was made by its ECO on the clean run's routed database of
+  3319134, which differs only in the ECO step.
+- placing the SRAM read captures at their macro's pins stopped global
+  routing with overflow twice (runs/final_run.rst) and was dropped.
+- detailed routing and the ECO have not yet been shown to repeat exactly
+  on this machine; synthesis, placement, the clock tree and global routing
+  have (runs/repeatability.rst).
+- the IR drop with the chip's real feed points. The cell count is more than
+  twice the planned 33,000.
 
 ## Using it
 
@@ -89,7 +115,9 @@ with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and holds the placement to the floorplan targets.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make final`, `make eco`, `make check-clock`, `make check-balance`, `make views`, `make signoff` (the whole sign-off from a clean
+`make final`, `make eco`, `make check-clock`, `make check-balance`,
+`make views` and `make views-compare` (hand-off views and their comparison
+with the routed block), `make signoff` (the whole sign-off from a clean
 checkout, hours), `make scan-sim`, `make picture`, `make tables`, `make cases`,
 `scripts/check_latency.py` and `scripts/four_state.sh`.
 
