@@ -64,9 +64,14 @@ Release 1.0 of `upa` was first judged on the clean run's database by
 `signoff run signoff/upa.toml --release` at commit a7ddf14: SIGNOFF FAIL,
 27 groups passed, slack and electrical failed, since a release allows
 nothing open. The kit's extra DRC rules were not run, as the command leaves
-them out of a release of over 10,000 cells. The release run on the best database,
-from commit fcc6d40, had not ended when this was written; the hand-off views
-of the clean run are in doc/integration.rst.
+them out of a release of over 10,000 cells. Release 1.0 goes out from the best
+database: `signoff run signoff/upa.toml --release` from commit fcc6d40 on it
+gave **SIGNOFF PASS** with 29 groups passed, the record included (again
+without the extra DRC rules). The release is commit fcc6d40 with that
+database. The project's stage balance script fails on it (1.901 ns), so the
+block as a whole is not signed off. The hand-off views of the clean run are
+described in doc/integration.rst; `make views FLOW_VARIANT=base_eco` builds
+the same views from any routed database.
 
 ## What is closed and what is open
 
