@@ -97,9 +97,9 @@ Open:
   3319134, which differs only in the ECO step.
 - placing the SRAM read captures at their macro's pins stopped global
   routing with overflow twice (runs/final_run.rst) and was dropped.
-- detailed routing and the ECO have not yet been shown to repeat exactly
-  on this machine; synthesis, placement, the clock tree and global routing
-  have (runs/repeatability.rst).
+- the ECO has not yet been shown to repeat exactly; synthesis, placement,
+  the clock tree, global and detailed routing repeat line for line on this
+  machine at 8 threads (runs/repeatability.rst), across machines not.
 - the IR drop with the chip's real feed points. The cell count is more than
   twice the planned 33,000.
 
