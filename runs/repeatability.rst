@@ -50,4 +50,6 @@ sign-off after one ECO round -1.391 ns and -1.127 ns. The first difference there
 the router's wires or in the ECO, and it was not located further: no database of the first
 machine was kept.
 
-
+Not yet shown: two runs of the same ECO on one routed database. A figure of this project
+holds for the commit and the machine that made it, and a repeat on another machine may differ
+by the 0.26 ns seen above at the slow corner after the ECO.
