@@ -30,6 +30,11 @@ up to the first stage whose inputs differ by design::
      - ``1_2_yosys.v``, ``3_place``, ``4_cts`` by checksum; ``5_1_grt`` and ``5_route`` by their
        DEF, line for line, routed wires included; the ECO's first extraction reads the same
        figures in both (-0.30 ns, TNS -5.29 ns, hold +0.03 ns)
+   * - the ECO of 21f5d54, by hand on the routed database of 3319134 and in the clean run of
+       21f5d54
+     - every stage
+     - the ECO's output ``6_1_fill`` by its DEF, line for line; both ECO rounds printed the
+       same figures (first extraction -0.30 ns, second +0.09 ns, 7 and 1 strong buffers)
    * - 4fee8f4 twice, started 22 minutes apart
      - every stage
      - ``1_2_yosys.v`` to ``3_3_place_gp`` by checksum; from ``3_4_place_resized`` on the
@@ -37,8 +42,8 @@ up to the first stage whose inputs differ by design::
        ``3_4_place_resized``, ``4_cts`` and the failed global route, whose congestion report
        and wire length (6,119,740 um) are the same
 
-Synthesis, floorplan, placement, the clock tree, global routing and detailed routing therefore
-repeat exactly on one machine at 8 threads, with either set of layer RC values, and with other runs loading
+Synthesis, floorplan, placement, the clock tree, global routing, detailed routing and the ECO
+therefore repeat exactly on one machine at 8 threads, with either set of layer RC values, and with other runs loading
 the machine at the same time. For the pair of 4fee8f4 the database files differ in bytes that
 the DEF does not carry; what they are was not found.
 
@@ -50,6 +55,6 @@ sign-off after one ECO round -1.391 ns and -1.127 ns. The first difference there
 the router's wires or in the ECO, and it was not located further: no database of the first
 machine was kept.
 
-Not yet shown: two runs of the same ECO on one routed database. A figure of this project
-holds for the commit and the machine that made it, and a repeat on another machine may differ
-by the 0.26 ns seen above at the slow corner after the ECO.
+Not yet shown: a repeat on another machine. A figure of this project holds for the commit and
+the machine kind that made it, and a repeat on another machine may differ by the 0.26 ns seen
+above at the slow corner after the ECO.

@@ -31,9 +31,10 @@ of commit 3319134 on a clean checkout, in one piece with no step by hand
 (runs/final_run.rst): SIGNOFF FAIL there, with setup and one SRAM pin's slew
 open. The best database is that run's routed database with the ECO of
 commit 21f5d54, which gives strong buffers only to nets over the electrical
-limits; it was made by `make eco` on the copied routed database, not by a
-clean run of 21f5d54, and the sign-off command gives it SIGNOFF PASS
-(runs/final_run.rst). `runs/signoff.csv` holds its figures. The RTL,
+limits. It was first made by `make eco` on the clean run's routed database,
+and the sign-off command gives it SIGNOFF PASS (runs/final_run.rst). A clean
+`make signoff` of 21f5d54 then rebuilt the same database: its DEF after the
+ECO equals the best database's line for line (runs/repeatability.rst). `runs/signoff.csv` holds its figures. The RTL,
 constraints and flow of the current commit are those of 21f5d54.
 
 | target | required | clean run, 3319134 | best database, 3319134 layout with the ECO of 21f5d54 | source |
@@ -92,14 +93,14 @@ Open:
 - stage balance (the one row of `signoff/pending`), 1.901 ns against 1.0 ns
   after the RTL rebalance brought the synthesized spread to 0.463 ns; the
   rest is placement and wiring between units.
-- a clean `make signoff` of the current commit in one piece; the best
-  database was made by its ECO on the clean run's routed database of
-  3319134, which differs only in the ECO step.
+- the verdict of one clean `make signoff` of the current commit in one
+  piece: the clean run of 21f5d54 rebuilt the best database exactly, but
+  its sign-off step read that commit's pending list, which still held the
+  setup and electrical rows removed since.
 - placing the SRAM read captures at their macro's pins stopped global
   routing with overflow twice (runs/final_run.rst) and was dropped.
-- the ECO has not yet been shown to repeat exactly; synthesis, placement,
-  the clock tree, global and detailed routing repeat line for line on this
-  machine at 8 threads (runs/repeatability.rst), across machines not.
+- repeats across machines: on this machine at 8 threads every stage,
+  the ECO included, repeats line for line (runs/repeatability.rst).
 - the IR drop with the chip's real feed points. The cell count is more than
   twice the planned 33,000.
 
