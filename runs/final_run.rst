@@ -179,7 +179,9 @@ gave SIGNOFF PASS with 28 groups passed (setup +0.124 ns, hold +0.058 ns, no pin
 electrical limits, clock pins at most 101.4 ps), recorded with ``--record``. The own checks on
 it: clock tree 1.957 and 0.492 ns, pass; scan shift through the 10 chains, pass; stage balance
 1.901 ns, FAIL. The database was made by ``make eco`` from a clean run's routed database and
-the new ECO script, so it is not a clean run of the current commit.
+the new ECO script. The clean ``make signoff`` of 21f5d54 that followed rebuilt it exactly:
+its ECO printed the same figures in both rounds and its output equals this database's DEF line
+for line (Repeatability of the flow).
 
 Not checked: the views of this run were compared by ``make views-compare`` but the
 comparison was not yet set against the earlier record (Liberty views against the routed
