@@ -181,7 +181,15 @@ it: clock tree 1.957 and 0.492 ns, pass; scan shift through the 10 chains, pass;
 1.901 ns, FAIL. The database was made by ``make eco`` from a clean run's routed database and
 the new ECO script. The clean ``make signoff`` of 21f5d54 that followed rebuilt it exactly:
 its ECO printed the same figures in both rounds and its output equals this database's DEF line
-for line (Repeatability of the flow).
+for line (Repeatability of the flow). Its own sign-off step read that commit's pending list, which still had
+the setup and electrical rows, and gave SIGNOFF FAIL with 26 groups passed for that reason
+alone::
+
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+    upa:slack:setup/func/slow_1p08V_125C: remove the row
+    SIGNOFF FAIL upa (not signed off): 26 passed; failed: slack, electrical
+
+The rows were removed in 59919ff, after which the same database gives SIGNOFF PASS.
 
 Not checked: the views of this run were compared by ``make views-compare`` but the
 comparison was not yet set against the earlier record (Liberty views against the routed

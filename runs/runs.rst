@@ -364,3 +364,13 @@ Runs
      - 0 (DRC deck)
      - 1,518,578
      - final_run.rst
+   * - clean run of the ECO taking only nets over the limits
+     - 21f5d54
+     - GDS, sign-off (failed only on the setup and electrical pending rows, with nothing under them)
+     - +0.124 (sign-off, func, slow)
+     - 0.00
+     - +0.058
+     - 0
+     - 0 (DRC deck)
+     - 1,518,578
+     - final_run.rst
