@@ -178,6 +178,37 @@ then 0.095 *T* + 0.905 (*s* + *d* + 0.03), or 0.52 ns at *T* = 2.0 ns. Pads that
 sink to the floor without overshooting the top, and the builder's own spread within a leaf, add
 about 0.05 ns. That is 0.57 ns, 0.03 ns below the limit, and it sets the slack.
 
+Stage balance
+-------------
+
+The worst setup slack at every boundary of the transform units must lie within 1.0 ns of the
+others (the units and their boundary registers are defined under Checks). Timing repair works
+only on negative slack, so without help a boundary keeps whatever slack placement leaves it.
+The units with the shortest logic, ``u_stage9`` above all, keep about 4.4 ns, while a unit
+that placement stretches between its neighbours loses 1 to 2 ns to wire. The twiddle
+multipliers, about 11,000 cells each, lie between two stages that can be 1,000 um apart. In
+the clean run of 21f5d54 the routed spread was 1.90 ns, against 0.46 ns in the synthesized
+netlist.
+
+The flow therefore gives the clock pins of the 384 boundary registers an extra setup
+uncertainty of ``UPA_BALANCE_MARGIN`` (3.9 ns) while it places and repairs. The margin is set
+before timing-driven global placement, so that the boundary nets are weighted as critical, and
+for a repair after the ordinary one at the tree (``flow/post_cts.tcl``) and after global
+routing (``flow/global_route_done.tcl``), each on its own stage's parasitics. The ordinary
+repair runs first and without the margin, so the real endpoints are repaired as before. The
+margin is taken off again before each stage writes its constraints, and the sign-off and the
+checks read the project's constraints, which never carry it. At 3.9 ns the other boundaries end
+within about 0.7 ns of ``u_stage9`` at global route, which leaves room for the change from the
+global-route estimate to extraction.
+
+With buffer insertion allowed, the margin repair strung up to 36 single-fanout buffers in
+series within 40 um on side paths of ``u_twiddle6``, and those chains became the unit's worst
+paths. ``flow/balance_repair.tcl`` therefore takes out every chain of three or more
+``rebuffer`` cells whose buffers lie on average less than ``UPA_BALANCE_CHAIN_SPACING``
+(25 um) apart, which no repeater chain does, and repairs the rest by sizing, pin swaps and
+cloning only. Each stage's log prints the spread on its own parasitics (``stage balance
+after``).
+
 Settings
 --------
 
@@ -220,6 +251,12 @@ Settings
    * - ``UPA_CTS_PAD_SLACK``
      - 0.1 ns
      - how far below the latest register a branch may end without a pad
+   * - ``UPA_BALANCE_MARGIN``
+     - 3.9 ns
+     - setup margin on the transform's boundary registers while placing and repairing
+   * - ``UPA_BALANCE_CHAIN_SPACING``
+     - 25 um
+     - mean spacing below which a chain of repair buffers is taken out
    * - ``CTS_ARGS``
      - ``-sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150
        -macro_clustering_size 8 -macro_clustering_max_diameter 50 -buf_list sg13g2_buf_16``

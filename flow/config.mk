@@ -84,6 +84,11 @@ export UPA_PINS_MIDDLE = clk
 
 # placement
 export PLACE_DENSITY = 0.60
+# setup margin on the transform's boundary registers while placing and repairing, so that their
+# slacks end within the stage balance target of the highest (Clocking, Stage balance)
+export UPA_BALANCE_MARGIN = 3.9
+export UPA_BALANCE_CHAIN_SPACING = 25
+export PRE_GLOBAL_PLACE_TCL = $(UPA_FLOW)/balance_margin.tcl
 # Global-route estimates put a tenth of the nets at 0.87 times their extracted capacitance or
 # less (runs/rc_correlation.rst), so the electrical repair keeps 15% in hand.
 export CAP_MARGIN = 15
@@ -119,4 +124,5 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(UPA_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(UPA_FLOW)/global_route_done.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

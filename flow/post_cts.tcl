@@ -29,6 +29,8 @@ estimate_parasitics -placement
 # the cloned gates share their enables, which then fan out wider than the kit allows
 repair_design_helper
 repair_timing_helper
+set ::balance_parasitics -placement
+source [file join [file dirname [info script]] balance_repair.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

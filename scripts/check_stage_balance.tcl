@@ -33,96 +33,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
-# The boundary of a transform unit is the set of its registers whose output cones end in
-# another unit, so the slack at their D pins is the unit's own logic up to the hand-over.
-# Registers that only feed their own unit, such as the SRAM read captures of the delay lines
-# (a read takes 6.4 ns at this corner), are reported beside it and not compared.
-set units {}
-for {set index 1} {$index <= 11} {incr index} {
-  lappend units u_stage$index
-}
-foreach index {3 6 9} {
-  lappend units u_twiddle$index
-}
-
-proc unit_of {name} {
-  if {[regexp {^u_fft/(u_stage\d+|u_twiddle\d+)/} $name -> unit]} {
-    return $unit
-  }
-  return ""
-}
-
-# units whose registers, clock gates, SRAMs or ports a net reaches through logic, remembered
-# per net since the cones overlap
-set sequential {}
-foreach register [all_registers -cells] {
-  dict set sequential [[sta::sta_to_db_inst $register] getName] 1
-}
-set reach {}
-proc units_reached {net} {
-  global reach sequential
-  set id [$net getId]
-  if {[dict exists $reach $id]} {
-    return [dict get $reach $id]
-  }
-  dict set reach $id {}
-  set found {}
-  if {[llength [$net getBTerms]]} {
-    lappend found port
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    set name [$inst getName]
-    set master [$inst getMaster]
-    # a scan input is the chain's order, not the data flow
-    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] in {SCD SCE}} {
-      continue
-    }
-    if {[dict exists $sequential $name] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
-      lappend found [unit_of $name]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[units_reached [$output getNet]]
-      }
-    }
-  }
-  set found [lsort -unique $found]
-  dict set reach $id $found
-  return $found
-}
-
+source $root/scripts/stage_boundary.tcl
+set units $::stage_units
 set boundary {}
 set inside {}
-foreach register [all_registers -cells] {
-  set unit [unit_of [get_full_name $register]]
-  if {$unit ni $units} {
-    continue
-  }
-  set data [get_pins -quiet -of_objects $register -filter "lib_pin_name == D"]
-  if {![llength $data]} {
-    continue
-  }
+foreach entry [stage_registers] {
+  lassign $entry register unit kind
+  set data [get_pins -of_objects $register -filter "lib_pin_name == D"]
   set slack [get_property $data slack_max]
   if {$slack eq "" || $slack > 1e20} {
     continue
   }
-  set crossing 0
-  set inst [sta::sta_to_db_inst $register]
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      foreach other [units_reached [$term getNet]] {
-        if {$other ne $unit} {
-          set crossing 1
-        }
-      }
-    }
-  }
-  set kind [expr {$crossing ? "boundary" : "inside"}]
   set entry [list $slack [get_full_name $data]]
   if {![dict exists [set $kind] $unit] || $slack < [lindex [dict get [set $kind] $unit] 0]} {
     dict set $kind $unit $entry
