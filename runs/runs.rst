@@ -374,3 +374,73 @@ Runs
      - 0 (DRC deck)
      - 1,518,578
      - final_run.rst
+   * - stage balance trial M2, margin in the ordinary repair
+     - working tree before 63d3d19
+     - global route
+     - -0.295 (estimate)
+     - -0.31
+     - +0.100
+     - +0.101
+     -
+     - 2,341,423 (with macros)
+     - stage_balance.rst
+   * - stage balance trial M1, margin at placement and in the ordinary repair
+     - working tree before 63d3d19
+     - global route
+     - -0.126 (estimate)
+     - -0.69
+     - +0.100
+     - 0
+     -
+     - 2,351,695 (with macros)
+     - stage_balance.rst
+   * - stage balance trial M3, second repair without buffering
+     - working tree before 63d3d19
+     - global route
+     - +0.006 (estimate)
+     - 0.00
+     - +0.100
+     - 0
+     -
+     - 2,339,056 (with macros)
+     - stage_balance.rst
+   * - stage balance trial M4, as M3 with the margin at placement
+     - working tree before 63d3d19
+     - global route
+     - +0.001 (estimate)
+     - 0.00
+     - +0.101
+     - 0
+     -
+     - 2,348,191 (with macros)
+     - stage_balance.rst
+   * - stage balance trial M5, second repair with buffering, chains out
+     - working tree before 63d3d19
+     - global route
+     - +0.008 (estimate)
+     - 0.00
+     - +0.100
+     - 0
+     -
+     - 2,339,437 (with macros)
+     - stage_balance.rst
+   * - stage balance trial M6, as M5 with the margin at placement
+     - working tree before 63d3d19
+     - routed, ECO
+     - +0.120 (sign-off, func, slow)
+     - 0.00
+     - +0.058
+     - 0
+     - 0 (router)
+     - 2,351,678 (with macros, routed)
+     - stage_balance.rst
+   * - clean run with the stage balance margin
+     - 63d3d19
+     - GDS, sign-off PASS, own checks pass
+     - +0.115 (sign-off, func, slow)
+     - 0.00
+     - +0.051
+     - 0
+     - 0 (DRC deck)
+     - 1,531,849
+     - balanced_run.rst

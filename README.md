@@ -14,65 +14,62 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **not signed off as a whole**: the sign-off command gives
-SIGNOFF PASS (28 groups) on the best routed database, but the project's
-stage balance script still fails. RTL freeze is declared at commit 1c383b2,
-with the outline fixed so that cells and macros filled 54% of the core at
-1.6:1: core 1470.24 x 2351.16 um, die 1510.56 x 2391.48 um (3,612,474 um2).
-Two RTL changes followed freeze, each called for by a report: the host
-response is registered ahead of its FIFO (e596c54, for the sign-off's worst
-setup path on the host read, runs/response_register.rst), and the transform
-is rebalanced with more register levels in the W8 rotations, the twiddle
-multipliers and the delay lines' read (d67f349, for the stage balance,
-runs/stage_pipeline.rst).
+The block is **signed off**: one `make signoff` of commit 63d3d19 on a clean
+checkout, in one piece with no step by hand, gave SIGNOFF PASS (28 groups)
+from the sign-off command, and every one of the project's own checks passed
+in the same run (runs/balanced_run.rst). The figures below are from that run
+and `runs/signoff.csv` holds them. The current commit differs from 63d3d19
+only in documents, run records and the emptied pending list.
 
-Two databases stand behind the table. The clean run is one `make signoff`
-of commit 3319134 on a clean checkout, in one piece with no step by hand
-(runs/final_run.rst): SIGNOFF FAIL there, with setup and one SRAM pin's slew
-open. The best database is that run's routed database with the ECO of
-commit 21f5d54, which gives strong buffers only to nets over the electrical
-limits. It was first made by `make eco` on the clean run's routed database,
-and the sign-off command gives it SIGNOFF PASS (runs/final_run.rst). A clean
-`make signoff` of 21f5d54 then rebuilt the same database: its DEF after the
-ECO equals the best database's line for line (runs/repeatability.rst). `runs/signoff.csv` holds its figures. The RTL,
-constraints and flow of the current commit are those of 21f5d54.
+RTL freeze is declared at commit 1c383b2, with the outline fixed so that
+cells and macros filled 54% of the core at 1.6:1: core 1470.24 x 2351.16 um,
+die 1510.56 x 2391.48 um (3,612,474 um2). Two RTL changes followed freeze,
+each called for by a report: the host response is registered ahead of its
+FIFO (e596c54, for the sign-off's worst setup path on the host read,
+runs/response_register.rst), and the transform is rebalanced with more
+register levels in the W8 rotations, the twiddle multipliers and the delay
+lines' read (d67f349, for the stage balance, runs/stage_pipeline.rst). The
+stage balance was then closed in the flow, with a setup margin on the
+transform's boundary registers while placing and repairing (63d3d19,
+runs/stage_balance.rst).
 
-| target | required | clean run, 3319134 | best database, 3319134 layout with the ECO of 21f5d54 | source |
-|---|---|---|---|---|
-| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | same RTL | bench workload |
-| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,088 for every symbol | same RTL | `scripts/check_latency.py` |
-| results bit-exact against the model | all runs | 13 of 13 bench items, gate-level runs pass | gate-level runs pass | sign-off bench and gatesim |
-| mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 100% and 100%; 99.9% lines, 99.7% branches | same RTL | sign-off mutants and coverage |
-| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | -0.312 ns, 85 endpoints | +0.124 ns | sign-off slack |
-| hold, both corners | at least 0 | +0.057 ns | +0.058 ns | sign-off slack |
-| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 1.946 ns and 0.481 ns | 1.957 ns and 0.492 ns | `make check-clock` |
-| clock pin slew | 150 ps at typical | 101.3 ps worst | 101.4 ps worst | sign-off clocks |
-| fanout, slew, capacitance | fanout at most 24, kit limits | one SRAM address pin at 0.649 ns against 0.595 ns | all met | sign-off electrical |
-| stage balance | worst stage-boundary slacks within 1.0 ns | 1.918 ns spread | 1.901 ns spread (u_stage2 to u_stage9) | `make check-balance` |
-| floorplan | 1.6:1, 54% at RTL freeze | 68.0% with macros, routed | 67.8% | `make check-floorplan`, sign-off placement |
-| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 10 chains (9 on clk, 1 on hclk of 158), every chain shifts | same | `make scan-sim` |
-| static IR drop | at most 3% per rail | 0.10% | 0.10%, fed over every TopMetal1 pin (an estimate until the chip's feed points are given) | sign-off ir |
-| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, DRC and LVS pass | same | sign-off routing, antenna, drc, lvs |
-| power | | 149.9 mW, clock tree 71.5 mW | 149.8 mW, clock tree 71.5 mW | sign-off power |
-| size | about 33,000 cells | 74,517 cells at FFT_WIDTH 13, 99,080 placed | 98,515 placed | sign-off size |
+| target | required | clean run of 63d3d19 | source |
+|---|---|---|---|
+| sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload |
+| latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,088 for every symbol | `scripts/check_latency.py` |
+| results bit-exact against the model | all runs | 13 of 13 bench items, gate-level runs pass | sign-off bench and gatesim |
+| mutants and coverage | 85% of 30, 70% of 20 in control; 90% lines and branches | 100% and 100%; 99.9% lines, 99.7% branches | sign-off mutants and coverage |
+| core clock 115 MHz, slow corner with OCV | setup slack at least 0 | +0.115 ns | sign-off slack |
+| hold, both corners | at least 0 | +0.051 ns | sign-off slack |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 1.971 ns and 0.356 ns | `make check-clock` |
+| clock pin slew | 150 ps at typical | 96.5 ps worst | sign-off clocks |
+| fanout, slew, capacitance | fanout at most 24, kit limits | all met | sign-off electrical |
+| stage balance | worst stage-boundary slacks within 1.0 ns | 0.932 ns spread (u_stage3 3.632 ns to u_stage9 4.563 ns) | `make check-balance` |
+| floorplan | 1.6:1, 54% at RTL freeze | 68.2% with macros, routed | `make check-floorplan`, sign-off placement |
+| scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 10 chains (9 on clk, 1 on hclk of 158), every chain shifts | `make scan-sim` |
+| static IR drop | at most 3% per rail | 0.09%, fed over every TopMetal1 pin (an estimate until the chip's feed points are given) | sign-off ir |
+| routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, DRC and LVS pass | sign-off routing, antenna, drc, lvs |
+| power | | 153.5 mW, clock tree 74.9 mW | sign-off power |
+| size | about 33,000 cells | 74,517 cells at FFT_WIDTH 13, 99,310 placed | sign-off size |
 
 The clock arrival at the block's sinks for the chip top, by corner, is in
 doc/integration.rst, with the hand-off views that `make views` builds.
 
 ## Release 1.0
 
-Release 1.0 of `upa` was first judged on the clean run's database by
+Release 1.0 of `upa` was first judged on the clean run of 3319134 by
 `signoff run signoff/upa.toml --release` at commit a7ddf14: SIGNOFF FAIL,
 27 groups passed, slack and electrical failed, since a release allows
 nothing open. The kit's extra DRC rules were not run, as the command leaves
-them out of a release of over 10,000 cells. Release 1.0 goes out from the best
-database: `signoff run signoff/upa.toml --release` from commit fcc6d40 on it
-gave **SIGNOFF PASS** with 29 groups passed, the record included (again
-without the extra DRC rules). The release is commit fcc6d40 with that
-database. The project's stage balance script fails on it (1.901 ns), so the
-block as a whole is not signed off. The hand-off views of the clean run are
-described in doc/integration.rst; `make views FLOW_VARIANT=base_eco` builds
-the same views from any routed database.
+them out of a release of over 10,000 cells. Release 1.0 went out from the
+database of that run's layout with the ECO of 21f5d54:
+`signoff run signoff/upa.toml --release` from commit fcc6d40 on it gave
+**SIGNOFF PASS** with 29 groups passed, the record included (again without
+the extra DRC rules). The project's stage balance script failed on that
+database (1.901 ns). The database of the clean run of 63d3d19, on which
+the stage balance passes, has not been judged by `--release`. The hand-off
+views are described in doc/integration.rst; `make views
+FLOW_VARIANT=base_eco` builds them from any routed database.
 
 ## What is closed and what is open
 
@@ -81,26 +78,22 @@ reference model, the full-size RTL, the self-checking testbench (every run
 passes bit-exact, on RTL and on the final netlist), mutants and coverage,
 the constraints for both modes with every crossing listed, scan chains and
 their shift simulation, the clock trees (insertion, skew and every clock
-pin's slew within target), setup, hold and the electrical limits on the best
-database, estimates that match extraction (routed setup
-within 0.15 ns of global route, runs/rc_correlation.rst), the flow to GDS
-with two ECO rounds that `make signoff` runs end to end, DRC, LVS and
+pin's slew within target), setup, hold and the electrical limits, the stage
+balance, estimates that match extraction (runs/rc_correlation.rst), the flow
+to GDS with two ECO rounds that `make signoff` runs end to end, DRC, LVS and
 antennas, the floorplan, the hand-off views with their checks and
-comparison, and the integration notes.
+comparison, and the integration notes. `signoff/pending` is empty.
 
 Open:
 
-- stage balance (the one row of `signoff/pending`), 1.901 ns against 1.0 ns
-  after the RTL rebalance brought the synthesized spread to 0.463 ns; the
-  rest is placement and wiring between units.
-- the verdict of one clean `make signoff` of the current commit in one
-  piece: the clean run of 21f5d54 rebuilt the best database exactly, but
-  its sign-off step read that commit's pending list, which still held the
-  setup and electrical rows removed since.
-- placing the SRAM read captures at their macro's pins stopped global
-  routing with overflow twice (runs/final_run.rst) and was dropped.
+- release bars on the database of 63d3d19 (`--release` not run on it).
+- the stage balance has 0.068 ns in hand after the ECO, whose hold repair
+  does not see the boundaries (runs/balanced_run.rst).
 - repeats across machines: on this machine at 8 threads every stage,
-  the ECO included, repeats line for line (runs/repeatability.rst).
+  the ECO included, repeats line for line (runs/repeatability.rst). A
+  trial with the same settings but without the flow's balance printout
+  inside the incremental global route gave a different routed database
+  (runs/stage_balance.rst).
 - the IR drop with the chip's real feed points. The cell count is more than
   twice the planned 33,000.
 
