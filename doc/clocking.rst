@@ -343,3 +343,9 @@ the derates.
      - 1.302, 0.395
 
 The gate copies arrive between 1.508 and 1.999 ns. Both targets are met on the routed database.
+
+On the routed database of the run record Clean run of 63d3d19, after its ECO, ``make
+check-clock`` gives an insertion delay of 1.971 ns and a skew of 0.356 ns over 8,736 registers
+and 10 SRAM pins, and ``hclk`` 1.287 ns and 0.368 ns over 158 registers. The worst clock pin
+slew of both clocks is 96.5 ps at the typical corner (sign-off clocks). The stage balance check
+gives a spread of 0.932 ns, from ``u_stage3`` at 3.632 ns to ``u_stage9`` at 4.563 ns.

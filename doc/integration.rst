@@ -8,7 +8,7 @@ signal pins are on Metal2 and Metal3 at three of its edges, and it is supplied t
 TopMetal1 straps. The ports and registers are described in the interface description
 (Kakinada-UPA interface).
 
-The figures below are from the routed database of the run record Clean run of 3319134 (the
+The figures below are from the routed database of the run record Clean run of 63d3d19 (the
 database that ``make signoff`` of the current commit rebuilds), unless stated otherwise. Figures
 that rest on the Liberty models or on the typical corner alone are marked as estimates.
 
@@ -367,8 +367,8 @@ The supply pins are the TopMetal1 straps of the block's grid, VDD and VSS altern
 ring at its pins. The straps run over the whole height of the block, from y = 6.18 to 2,386.56
 um, and the chip connects to them from TopMetal2 through TopVia2.
 
-The static IR drop of the sign-off is 0.10% of the supply (1.2 mV) at the typical corner's
-power of 149.9 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
+The static IR drop of the sign-off is 0.09% of the supply (1.1 mV) at the typical corner's
+power of 153.5 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
 along its whole length, so the figure is an estimate that holds only if the chip's TopMetal2
 grid reaches every one of the 31 VDD and 31 VSS shapes, with vias along their length. The drop
 with the chip's real feed points has not been analyzed.
@@ -418,43 +418,43 @@ timed with the kit's Liberty views RM_IHPSG13_1P_256x64_c2_bm_bist, 1P_512x64, 1
    * - ``clk``
      - slow
      - 8,746
-     - 1.493
-     - 1.786
-     - 1.989
-     - 0.497
+     - 1.645
+     - 1.818
+     - 2.017
+     - 0.373
    * - ``clk``
      - fast
      - 8,746
-     - 0.657
-     - 0.779
-     - 0.878
-     - 0.221
+     - 0.708
+     - 0.792
+     - 0.904
+     - 0.196
    * - ``hclk``
      - slow
      - 158
-     - 0.951
-     - 1.086
-     - 1.302
-     - 0.352
+     - 0.956
+     - 1.092
+     - 1.354
+     - 0.398
    * - ``hclk``
      - fast
      - 158
-     - 0.396
-     - 0.481
-     - 0.608
-     - 0.212
+     - 0.408
+     - 0.484
+     - 0.613
+     - 0.205
 
-The ten SRAM clock pins lie inside the register spread (1.584 to 1.948 ns at the slow corner).
+The ten SRAM clock pins lie inside the register spread (1.668 to 1.988 ns at the slow corner).
 Without a driving cell at the port, as in the Liberty models, every arrival is earlier by
-about 0.1 ns on ``clk`` and 0.29 ns on ``hclk`` at the slow corner (mean 1.689 and 0.794 ns),
+about 0.1 ns on ``clk`` and 0.29 ns on ``hclk`` at the slow corner (mean 1.720 and 0.806 ns),
 and by 0.04 ns and 0.08 ns at the fast corner. The models carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on their clock pins, taken without the
-derates: 1.473 and 1.797 ns on ``clk`` and 0.709 and 0.948 ns on ``hclk`` at the slow corner,
-0.656 and 0.800 ns and 0.335 and 0.497 ns at the fast corner (estimates).
+derates: 1.633 and 1.823 ns on ``clk`` and 0.720 and 1.004 ns on ``hclk`` at the slow corner,
+0.709 and 0.825 ns and 0.349 and 0.504 ns at the fast corner (estimates).
 
 The port budgets count from the mean arrival. The registers of the channelizer and the timing
 block that launch ``smp_*`` and ``stb_*`` must therefore be clocked at the block's mean
-``clk`` arrival, 1.79 ns after the edge at the block's pin at the slow corner and 0.78 ns at the
+``clk`` arrival, 1.82 ns after the edge at the block's pin at the slow corner and 0.79 ns at the
 fast corner, and the AHB-Lite fabric at the mean ``hclk`` arrival. An offset between the chip's
 clock at those registers and the block's mean arrival comes off the budgets below.
 
@@ -612,14 +612,16 @@ on the earlier database of the run record ECO with strong buffers and unrouted c
 same netlist, parasitics and constraints gave a worst setup slack of -0.310 ns at the slow
 corner instead of -0.196 ns, so the chip must time the block with the flow's revision.
 
-The models are estimates. On that earlier database, beside flat timing of the routed block with the same constraints and
-parasitics, their setup and hold are smaller by up to 0.20 ns at the slow corner and 0.08 ns at
-the fast corner, their earliest clock-to-output is later by up to 0.27 ns and 0.11 ns, and
-their latest clock-to-output earlier by up to 0.21 ns and 0.09 ns, the largest on the scan
-outputs (run record Liberty views against the routed block). Every difference is optimistic
-for the chip, so a chip timed with the models should keep 0.3 ns of margin on the block's ports
-at the slow corner and 0.12 ns at the fast corner. For sign-off the chip should time the
-block's netlist with its SPEF and ``upa_func.sdc`` or ``upa_shift.sdc``. Read in OpenSTA alone
-with the flow's standard-cell Liberty and the kit's SRAM views, those gave the block's
-sign-off figures there (worst setup slack -0.196 ns at the slow corner). On the current database
-the sign-off's worst setup slack is -0.312 ns, still negative.
+The models are estimates. Beside flat timing of the routed block with the same constraints and
+parasitics, their setup is smaller by up to 0.27 ns at the slow corner and 0.10 ns at the fast
+corner, the largest on the AHB-Lite inputs, and their hold by up to 0.13 ns and 0.05 ns. Their
+earliest clock-to-output is later by up to 0.23 ns and 0.09 ns, and their latest
+clock-to-output earlier by up to 0.20 ns and 0.08 ns, the largest on the scan outputs
+(``compare.rst`` of ``make views-compare`` in the run record Clean run of 63d3d19, made as in
+the run record Liberty views against the routed block). Every difference is optimistic for the
+chip, so a chip timed with the models should keep 0.3 ns of margin on the block's ports at the
+slow corner and 0.12 ns at the fast corner. For sign-off the chip should time the block's
+netlist with its SPEF and ``upa_func.sdc`` or ``upa_shift.sdc``. Read in OpenSTA alone with the
+flow's standard-cell Liberty and the kit's SRAM views, those give the block's sign-off figures:
+a worst setup slack of 0.115 ns at the slow corner and a worst hold slack of 0.051 ns at the
+fast corner, both met.

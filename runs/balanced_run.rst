@@ -102,35 +102,40 @@ second round repaired. Its hold buffer on the net from ``u_stage2`` into ``u_sta
 Views
 -----
 
-``make views`` and ``make views-compare`` built the hand-off from this database. The models
-against flat timing of the routed block, largest differences (model less flat):
+``make views`` and ``make views-compare`` built the hand-off from this database. Taken port by
+port, the models ask for less setup than flat timing of the routed block by up to 0.27 ns at
+the slow corner and 0.10 ns at the fast one (the AHB-Lite inputs), and for less hold by up to
+0.13 ns and 0.05 ns. Their earliest clock-to-output is later by up to 0.23 ns and 0.09 ns and
+their latest earlier by up to 0.20 ns and 0.08 ns (the scan outputs). Every difference is
+optimistic for the chip, as on the earlier database (Liberty views against the routed block).
+The views' arrival table, timed on the sign-off's scaled extraction (``upa_slow.spef``), gives
+``clk`` 2.017 ns latest and 0.373 ns skew at the slow corner, where ``make check-clock`` on the
+flow's extraction gives 1.971 ns and 0.356 ns.
 
-.. list-table::
-   :header-rows: 1
+Release and CI
+--------------
 
-   * - figure
-     - slow corner
-     - fast corner
-   * - setup
-     - -0.270 ns (``ahb_haddr[13]``)
-     - -0.101 ns (``ahb_haddr[13]``)
-   * - hold
-     - -0.113 ns (``stb_symbol``)
-     - -0.049 ns (``stb_symbol``)
-   * - earliest clock-to-output
-     - +0.161 ns (``irq``)
-     - +0.089 ns (``scan_out_0``)
-   * - latest clock-to-output
-     - -0.201 ns (``scan_out_8``)
-     - -0.083 ns (``scan_out_8``)
+``signoff run signoff/upa.toml --release`` from commit d8e2a9d on this database::
 
-Every difference is optimistic for the chip, as on the earlier database (Liberty views against
-the routed block).
+    PASS  drc          3 of 3 items passed, 1037 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS upa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` on a clean checkout of d8e2a9d with an empty ``HOME`` passed in 503 s. Its first
+attempt failed 47 s in, in the sign-off command's mutants group, before any mutant ran::
+
+    ERROR mutants      0 of 1 items passed, 39 s
+            error run: the bench did not start: prlimit: failed to execute .../build/signoff/function/mutants/bench0/test=enable.sh: Text file busy
+
+A second attempt on a fresh clone of the same commit passed the group (2 of 2). 'Text file
+busy' is the error for executing a file that is still open for writing, and the script is one
+that the command writes itself. A clean run and a release run shared the machine at the time.
 
 Not checked
 -----------
 
-The release bars (``--release``) were not run on this database. The trial M6 and this run
+The trial M6 and this run
 differ from global routing on, with the same settings (Stage balance margin). The reset tree
 into the tracker's offset registers, a chain of nine ``sg13g2_buf_1``, leaves its recovery
 check at 0.699 ns (Worst paths of the clean run), which is met and was not changed.

@@ -67,7 +67,10 @@ database of that run's layout with the ECO of 21f5d54:
 **SIGNOFF PASS** with 29 groups passed, the record included (again without
 the extra DRC rules). The project's stage balance script failed on that
 database (1.901 ns). The database of the clean run of 63d3d19, on which
-the stage balance passes, has not been judged by `--release`. The hand-off
+the stage balance passes, also meets the release bars:
+`signoff run signoff/upa.toml --release` from commit d8e2a9d on it gave
+**SIGNOFF PASS** with 30 groups passed, the lock and the record included
+(again without the extra DRC rules). The hand-off
 views are described in doc/integration.rst; `make views
 FLOW_VARIANT=base_eco` builds them from any routed database.
 
@@ -86,7 +89,6 @@ comparison, and the integration notes. `signoff/pending` is empty.
 
 Open:
 
-- release bars on the database of 63d3d19 (`--release` not run on it).
 - the stage balance has 0.068 ns in hand after the ECO, whose hold repair
   does not see the boundaries (runs/balanced_run.rst).
 - repeats across machines: on this machine at 8 threads every stage,
