@@ -132,6 +132,20 @@ A second attempt on a fresh clone of the same commit passed the group (2 of 2). 
 busy' is the error for executing a file that is still open for writing, and the script is one
 that the command writes itself. A clean run and a release run shared the machine at the time.
 
+Repeat on the released commit
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of d8e2a9d (the flow, RTL,
+constraints and sign-off configuration of 63d3d19, with the pending list emptied), 8 threads,
+1 h 45 min, gave the same verdict and the same own checks::
+
+    SIGNOFF PASS upa: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    ok   spread 0.932 ns, limit 1.000 ns
+    check-balance: pass
+
+Its final DEF is byte for byte that of the clean run of 63d3d19, and its ``runs/signoff.csv``
+is the same file.
+
 Not checked
 -----------
 

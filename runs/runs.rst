@@ -444,3 +444,13 @@ Runs
      - 0 (DRC deck)
      - 1,531,849
      - balanced_run.rst
+   * - clean run of the released commit
+     - d8e2a9d
+     - GDS, sign-off PASS, own checks pass, DEF equal to 63d3d19's
+     - +0.115 (sign-off, func, slow)
+     - 0.00
+     - +0.051
+     - 0
+     - 0 (DRC deck)
+     - 1,531,849
+     - balanced_run.rst

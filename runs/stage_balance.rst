@@ -167,3 +167,12 @@ The committed flow prints the spread twice inside the incremental global route. 
 (Clean run of 63d3d19) has the same databases as M6 through the tree and differs from global
 routing on (213,417 components in the final DEF against 213,418). The cause was not traced
 further; the timing queries of the printout inside the incremental routing are the likely one.
+
+ECO with the margin (trial, not kept)
+-------------------------------------
+
+To keep the ECO's hold repair off the boundaries, the clean run's routed database was given
+the ECO with a 3.7 ns margin on the boundary registers during both repairs (``make eco``,
+variant ``base_eco_margin``, 6 threads). After the first round the spread was 0.926 ns with
+``u_stage3`` at 3.555 ns, so the hold repair still took the same net, and the run was stopped
+there. The ECO in the flow was not changed.

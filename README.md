@@ -18,8 +18,11 @@ The block is **signed off**: one `make signoff` of commit 63d3d19 on a clean
 checkout, in one piece with no step by hand, gave SIGNOFF PASS (28 groups)
 from the sign-off command, and every one of the project's own checks passed
 in the same run (runs/balanced_run.rst). The figures below are from that run
-and `runs/signoff.csv` holds them. The current commit differs from 63d3d19
-only in documents, run records and the emptied pending list.
+and `runs/signoff.csv` holds them. A second clean `make signoff`, of commit
+d8e2a9d, which has the emptied pending list and the same flow, RTL and
+constraints, gave the same verdict and checks and a final DEF equal byte for
+byte. The current commit differs from d8e2a9d only in documents and run
+records.
 
 RTL freeze is declared at commit 1c383b2, with the outline fixed so that
 cells and macros filled 54% of the core at 1.6:1: core 1470.24 x 2351.16 um,
