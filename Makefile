@@ -58,7 +58,38 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views views-compare FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory stage-digests || status=1; \
 	exit $$status
+
+# the kit's extra DRC rules, which the sign-off leaves out of a release of over 10,000 cells,
+# on their own from a copy of the configuration with them switched on
+EXTRA_DRC_RESULTS ?= $(SIGNOFF_RESULTS)
+.PHONY: extra-drc
+extra-drc:
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/upa_extra_rules.toml
+	grep -qx 'extra_rules = true' build/signoff/upa_extra_rules.toml
+	$(SIGNOFF) run build/signoff/upa_extra_rules.toml --only drc -D results=$(EXTRA_DRC_RESULTS) \
+	  --out build/signoff/extra_drc
+
+# md5 of each stage's database written as DEF, and of the ECO's final DEF, to hold a rebuild
+# against the release stage by stage
+DIGEST_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_cts 5_1_grt 5_2_route
+DIGESTS = build/digests
+.PHONY: stage-digests
+stage-digests:
+	rm -rf $(DIGESTS)
+	mkdir -p $(DIGESTS)
+	for stage in $(DIGEST_STAGES); do \
+	  printf 'read_db %s\nwrite_def %s\n' build/flow/results/ihp-sg13g2/upa/base/$$stage.odb \
+	    $(DIGESTS)/$$stage.def > $(DIGESTS)/$$stage.tcl; \
+	  openroad -no_splash -exit $(DIGESTS)/$$stage.tcl > $(DIGESTS)/$$stage.log 2>&1 || { tail -3 $(DIGESTS)/$$stage.log; exit 1; }; \
+	  test -s $(DIGESTS)/$$stage.def || { echo "stage-digests: no DEF of $$stage"; exit 1; }; \
+	done
+	cd $(DIGESTS) && md5sum $(addsuffix .def,$(DIGEST_STAGES)) > md5.txt
+	md5sum $(SIGNOFF_RESULTS)/6_final.def >> $(DIGESTS)/md5.txt
+	rm $(DIGESTS)/*.def
+	cat $(DIGESTS)/md5.txt
 
 include flow/flow.mk
 

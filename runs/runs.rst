@@ -454,3 +454,33 @@ Runs
      - 0 (DRC deck)
      - 1,531,849
      - balanced_run.rst
+   * - kit's extra DRC rules on the GDS of release 1.0
+     - d9a9fd9 (configuration), layout of 63d3d19
+     - DRC only, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - extra_drc.rst
+   * - rebuild of d9a9fd9 on a second machine (Intel Xeon)
+     - d9a9fd9
+     - GDS, sign-off FAIL on the record's excepted endpoints only; first differs at global route
+     - +0.128 (sign-off)
+     -
+     - +0.052
+     -
+     -
+     -
+     - rebuild.rst
+   * - global route again from the release's clock tree, five trials
+     - d9a9fd9
+     - global route, equal to the release in every trial
+     -
+     -
+     -
+     -
+     -
+     -
+     - rebuild.rst

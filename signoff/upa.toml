@@ -124,6 +124,7 @@ ports = ["scan_in_*", "scan_out_*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after global placement and adds their ports"
 
-# The kit's extra DRC rules take over an hour on a die of this size; they run at a release.
+# The kit's extra DRC rules take 40 minutes on this die, and the command leaves them out of a
+# release of over 10,000 cells, so make extra-drc runs them on their own.
 [decks]
 extra_rules = false
