@@ -56,20 +56,23 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.odb
 scan-sim:
 	python3 $(UPA_ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --work $(UPA_ROOT)/build/scan
 
-# hand-off views: one session a corner, since with several loaded the fast view takes the
-# slow corner's clock-to-output, and the slow one also writes the abstract; then the abstract's
-# check, the constraints by mode with their check, and the clock insertion delay
+# hand-off views: one session a corner and mode, since with several corners loaded the fast
+# view takes the slow corner's clock-to-output, and the slow functional one also writes the
+# abstract; then the abstract's check, the constraints by mode with their check, and the clock
+# insertion delay
 VIEWS_DIR ?= $(FLOW_WORK)/views
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
+VIEWS_CONDITIONS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+VIEWS_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 .PHONY: views
 views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
-	for corner in $(VIEWS_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	done
+	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode CORNERS=$$corner \
+	    UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_VIEWS_MODE=$$mode || exit 1; \
+	done; done
 	set -o pipefail; openroad -python -no_splash -exit $(UPA_ROOT)/scripts/check_lef.py \
 	  --odb $(FLOW_RESULTS)/6_final.odb --lef $(VIEWS_DIR)/upa.lef | tee $(FLOW_LOGS)/views_lef.log
 	for mode in $(VIEWS_MODES); do \
@@ -86,22 +89,47 @@ views:
 	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/insertion_delay_$(corner)_sdc.txt \
 	  $(VIEWS_DIR)/insertion_delay_$(corner)_ideal.txt) > $(VIEWS_DIR)/insertion_delay.txt
 	rm $(VIEWS_DIR)/insertion_delay_*_*.txt
+	$(MAKE) --no-print-directory -f $(UPA_ROOT)/flow/flow.mk views-guard
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/upa.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/upa.v
 
-# the views against the routed block, port group by group at each corner: flat timing with the
-# views' constraints and parasitics, then the models alone in OpenSTA
+# each model of write_timing_model against flat timing, with ideal port edges and with the
+# constraints' drivers, then the hand-off model with the measured differences and the guards
+.PHONY: views-guard
+views-guard:
+	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
+	  conditions=$$(echo $(VIEWS_CONDITIONS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  name=upa_$$([ $$mode = shift ] && echo shift_)$$conditions; \
+	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=views_flat_$${corner}_$$mode \
+	    CORNERS=$$corner UPA_COMPARE_CORNER=$$corner UPA_COMPARE_MODE=$$mode UPA_COMPARE_SIDE=flat \
+	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	  UPA_COMPARE_CORNER=$$corner UPA_COMPARE_MODE=$$mode UPA_COMPARE_SIDE=raw UPA_VIEWS_DIR=$(VIEWS_DIR) \
+	    UPA_COMPARE_LIB=$(VIEWS_DIR)/compare/$$name.raw.lib UPA_STDCELL_LIB=$(VIEWS_STDCELL)_$$conditions.lib \
+	    sta -no_splash -threads 1 -exit $(UPA_ROOT)/scripts/compare_views.tcl \
+	    > $(FLOW_LOGS)/views_raw_$${corner}_$$mode.log 2>&1 || { tail $(FLOW_LOGS)/views_raw_$${corner}_$$mode.log; exit 1; }; \
+	  python3 $(UPA_ROOT)/scripts/views_guard.py $(VIEWS_DIR)/compare/$$name.raw.lib \
+	    $(VIEWS_DIR)/$$name.lib $(VIEWS_DIR)/$${name}_early.lib \
+	    --flat $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_ideal.tsv $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_sdc.tsv \
+	    --model $(VIEWS_DIR)/compare/raw_$${corner}_$${mode}_ideal.tsv $(VIEWS_DIR)/compare/raw_$${corner}_$${mode}_sdc.tsv \
+	    --sdc $(VIEWS_DIR)/compare/upa_$${mode}_flat_$$corner.sdc || exit 1; \
+	done; done
+	python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) --model raw --report \
+	  > $(VIEWS_DIR)/compare/raw.rst 2> $(VIEWS_DIR)/compare/raw.log
+
+# the hand-off models in a top of their own against the flat timing of make views, arc by arc;
+# fails on an arc outside the bounds of compare_views.py or without a counterpart
 .PHONY: views-compare
 views-compare:
-	for corner in $(VIEWS_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=views_compare_$$corner \
-	    CORNERS=$$corner UPA_COMPARE_CORNER=$$corner UPA_COMPARE_SIDE=flat UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	  UPA_COMPARE_CORNER=$$corner UPA_COMPARE_SIDE=model UPA_VIEWS_DIR=$(VIEWS_DIR) \
+	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
+	  conditions=$$(echo $(VIEWS_CONDITIONS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
+	  name=upa_$$([ $$mode = shift ] && echo shift_)$$conditions; \
+	  UPA_COMPARE_CORNER=$$corner UPA_COMPARE_MODE=$$mode UPA_COMPARE_SIDE=model UPA_VIEWS_DIR=$(VIEWS_DIR) \
+	    UPA_COMPARE_LIB=$(VIEWS_DIR)/$$name.lib UPA_COMPARE_EARLY_LIB=$(VIEWS_DIR)/$${name}_early.lib \
+	    UPA_STDCELL_LIB=$(VIEWS_STDCELL)_$$conditions.lib \
 	    sta -no_splash -threads 1 -exit $(UPA_ROOT)/scripts/compare_views.tcl \
-	    > $(FLOW_LOGS)/views_compare_model_$$corner.log 2>&1 || { tail $(FLOW_LOGS)/views_compare_model_$$corner.log; exit 1; }; \
-	done
-	python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) > $(VIEWS_DIR)/compare.rst
-	cat $(VIEWS_DIR)/compare.rst
+	    > $(FLOW_LOGS)/views_compare_$${corner}_$$mode.log 2>&1 || { tail $(FLOW_LOGS)/views_compare_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	set -o pipefail; python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) | tee $(VIEWS_DIR)/compare.rst
 
 # clock tree and transform stage balance at the slow corner, on a database from the tree on: the
 # routed one by default, with its extracted parasitics if there are any

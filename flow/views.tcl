@@ -5,34 +5,39 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # corner parasitics
 # The extraction rules are nominal, so the corner SPEF takes the extracted one with its
 # capacitance unit scaled, 1.12 at the slow corner and 0.88 at the fast one, as the ECO
-# rounds and the sign-off do.
+# rounds and the sign-off do. The functional session writes it and the shift session reads it.
 set corner $::env(CORNERS)
+set mode $::env(UPA_VIEWS_MODE)
 set views $::env(UPA_VIEWS_DIR)
-set scale [dict get {slow 1.12 fast 0.88} $corner]
-set extracted [open $::env(RESULTS_DIR)/6_final.spef]
-set target [open $views/upa_$corner.spef w]
-set found 0
-while {[gets $extracted line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-    puts $target "*C_UNIT $scale PF"
-    set found 1
-    break
+if {$mode eq "func"} {
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set extracted [open $::env(RESULTS_DIR)/6_final.spef]
+  set target [open $views/upa_$corner.spef w]
+  set found 0
+  while {[gets $extracted line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      puts $target "*C_UNIT $scale PF"
+      set found 1
+      break
+    }
+    puts $target $line
   }
-  puts $target $line
-}
-fcopy $extracted $target
-close $extracted
-close $target
-if {!$found} {
-  puts "views: no '*C_UNIT 1 PF' line in $::env(RESULTS_DIR)/6_final.spef"
-  exit 1
+  fcopy $extracted $target
+  close $extracted
+  close $target
+  if {!$found} {
+    puts "views: no '*C_UNIT 1 PF' line in $::env(RESULTS_DIR)/6_final.spef"
+    exit 1
+  }
 }
 read_spef $views/upa_$corner.spef
 
-# functional mode, clocks through the built tree
-# The views are timed without the ports' driving cells, which write_timing_model would
-# otherwise count into every arc, so the chip top sees the macro's own delays.
-set ::env(SIGNOFF_MODE) func
+# the mode's clocks through the built tree
+# The models are written without the ports' driving cells, which write_timing_model would
+# otherwise count into every arc. It also leaves out the derates, whatever the constraints set,
+# and writes the late paths alone, so scripts/views_guard.py later adds to each arc its measured
+# difference to flat timing.
+set ::env(SIGNOFF_MODE) $mode
 set ::env(UPA_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(UPA_SDC)
@@ -40,13 +45,17 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set name [dict get {slow upa_slow_1p08V_125C fast upa_fast_1p32V_m40C} $corner]
-write_timing_model -scene $corner -library_name $name -cell_name upa $views/$name.lib.raw
+if {$mode eq "shift"} {
+  set name [string map {upa_ upa_shift_} $name]
+}
+file mkdir $views/compare
+write_timing_model -scene $corner -library_name $name -cell_name upa $views/compare/$name.lib.raw
 
 # supply pins and area
 # write_timing_model lists VDD and VSS as signal inputs, which a chip netlist would have to
 # connect, so they become pg_pins at the corner's voltage. Its area is that of the cells; the
 # chip's area reports want the outline's.
-set stream [open $views/$name.lib.raw]
+set stream [open $views/compare/$name.lib.raw]
 set text [read $stream]
 close $stream
 set voltage [dict get {slow 1.08 fast 1.32} $corner]
@@ -64,16 +73,16 @@ if {$count != 4} {
   puts "views: $name.lib.raw lacks nom_voltage, the cell's area or the VDD or VSS pin"
   exit 1
 }
-set stream [open $views/$name.lib w]
+set stream [open $views/compare/$name.raw.lib w]
 puts -nonewline $stream $text
 close $stream
-file delete $views/$name.lib.raw
+file delete $views/compare/$name.lib.raw
 
 # abstract, once
 # write_abstract_lef obstructs the bounding box of the shapes, which stops short of the
 # outline, and TopMetal1 over the straps. The obstructions are replaced by the whole outline
 # on Metal1 to Metal5, so TopMetal1 holds only the supply pins and TopMetal2 nothing.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/upa.lef.raw
   set outline [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $units}] \
     [expr {double([$die yMin]) / $units}] [expr {double([$die xMax]) / $units}] \

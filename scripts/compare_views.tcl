@@ -1,29 +1,64 @@
 # read_liberty.tcl and the constraints use the names corner and side for their own
 set compared $::env(UPA_COMPARE_CORNER)
 set subject $::env(UPA_COMPARE_SIDE)
+set mode $::env(UPA_COMPARE_MODE)
 set views $::env(UPA_VIEWS_DIR)
-set view [dict get {slow upa_slow_1p08V_125C fast upa_fast_1p32V_m40C} $compared]
+set label ${compared}_$mode
+
+# the mode's constraints with the budgets counted from the clock pins
+# Both sides read this copy of the hand-off SDC. The chip knows no register inside the block,
+# so the two -reference_pin lists are the only lines that change.
+set stream [open $views/upa_$mode.sdc]
+set text [read $stream]
+close $stream
+set count [regsub -all -line {^set (core|fabric) \[list (-clock \w+) -reference_pin .*$} $text \
+  {set \1 [list \2]} text]
+if {$count != 2} {
+  puts "compare-views: upa_$mode.sdc lacks the reference pins of core and fabric"
+  exit 1
+}
+file mkdir $views/compare
+set constraints $views/compare/upa_${mode}_${subject}_$compared.sdc
+set stream [open $constraints w]
+puts -nonewline $stream $text
+close $stream
+
+# ideal edges first, then the ports driven as in the constraints
+# A driving cell cannot be taken off again, so the constraints are read without the drivers and
+# the project's set_driving_cell line is added for the second pass.
+set ::env(UPA_VIEWS) 1
+if {![regexp -line {^\s*(set_driving_cell\s.*)$} $text -> driver]} {
+  puts "compare-views: no set_driving_cell in upa_$mode.sdc"
+  exit 1
+}
 
 if {$subject eq "flat"} {
-  # the routed block with the constraints of the views, minus the ports' drivers
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/6_final.odb
   read_spef $views/upa_$compared.spef
-  set ::env(SIGNOFF_MODE) func
-  set ::env(UPA_VIEWS) 1
-  set ::clock_tree_built 1
-  read_sdc $::env(UPA_SDC)
-  set_propagated_clock [all_clocks]
-  set periods {}
-  foreach clock [all_clocks] {
-    dict set periods [get_name $clock] [get_property $clock period]
-  }
 } else {
-  # the model in a top of its own, clocks at the pins, each port with a zero budget on its
-  # clock in the flat timing, the same load, and no uncertainty or derate of its own
-  read_liberty $views/$view.lib
-  set stream [open $views/$view.lib]
+  # the model alone in a top of its own, with the kit's cells for the drivers
+  set library $::env(UPA_COMPARE_LIB)
+  set view [file rootname [file tail $library]]
+  if {![file exists $library]} {
+    puts "compare-views: no $library"
+    exit 1
+  }
+  if {[catch {read_liberty $library} message] || [get_lib_cells -quiet */upa] eq ""} {
+    puts "compare-views: $library cannot be read: $message"
+    exit 1
+  }
+  # the earliest clock-to-output of the hand-off is in a library of its own
+  if {[info exists ::env(UPA_COMPARE_EARLY_LIB)]} {
+    set early $::env(UPA_COMPARE_EARLY_LIB)
+    if {![file exists $early] || [catch {read_liberty -min $early} message]} {
+      puts "compare-views: $early cannot be read"
+      exit 1
+    }
+  }
+  read_liberty $::env(UPA_STDCELL_LIB)
+  set stream [open $library]
   set text [read $stream]
   close $stream
   set ports {}
@@ -45,7 +80,8 @@ if {$subject eq "flat"} {
   foreach {line name direction} [regexp -all -inline -line {^    (?:pin|bus)\("([^"]+)"\) \{\n\s+(?:bus_type : \S+\n\s+)?direction : (\w+);} $text] {
     dict set directions $name $direction
   }
-  set stream [open $views/upa_model_$compared.v w]
+  set netlist $views/compare/upa_model_$label.v
+  set stream [open $netlist w]
   puts $stream "module upa_model ([join [lmap port $ports {lindex $port end}] {, }]);"
   foreach port $ports {
     puts $stream "  [dict get $directions [lindex $port end]] $port;"
@@ -53,86 +89,79 @@ if {$subject eq "flat"} {
   puts $stream "  upa u_upa ([join [lmap port $ports {format .%s(%s) [lindex $port end] [lindex $port end]}] {, }]);"
   puts $stream "endmodule"
   close $stream
-  read_verilog $views/upa_model_$compared.v
+  read_verilog $netlist
   link_design upa_model
-
-  set flat [open $views/compare_flat_$compared.tsv]
-  gets $flat
-  set periods {}
-  set budgets {}
-  while {[gets $flat line] >= 0} {
-    lassign [split $line \t] port direction path_side clock figure
-    if {$direction eq "clock"} {
-      dict set periods $port [lindex [split $line \t] 5]
-    } elseif {$clock ne "-" && $direction ne "clock"} {
-      dict set budgets $port $clock 1
-    }
-  }
-  close $flat
-  dict for {clock period} $periods {
-    create_clock -name $clock -period $period [get_ports $clock]
-  }
-  set_propagated_clock [all_clocks]
-  # a port with budgets on both clocks is compared on each alone
-  set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $periods] {list -group $clock}]]
-  set_load 0.020 [all_outputs]
-  dict for {port clocks} $budgets {
-    foreach clock [dict keys $clocks] {
-      if {[get_property [get_ports $port] direction] eq "input"} {
-        set_input_delay 0.0 -clock $clock -add_delay [get_ports $port]
-      } else {
-        set_output_delay 0.0 -clock $clock -add_delay [get_ports $port]
-      }
-    }
-  }
 }
 
-# Each port's figures, referred to the clock edge at the block's clock pin as the model's arcs
-# are, from the worst path of each side and clock:
-#   setup  delay from the port + setup or recovery time - early clock arrival at the register
-#   hold   late clock arrival at the register + hold or removal time - delay from the port
-#   clock-to-output  arrival at the port from the launch edge at 0
-# Uncertainty is left out of all three, so that it stays the chip's own. The path methods
-# give seconds, the properties ns.
-set stream [open $views/compare_${subject}_$compared.tsv w]
-puts $stream [join {port direction side clock figure value delay margin latency slack bounded} \t]
-dict for {clock period} $periods {
-  puts $stream [join [list $clock clock - - period $period] \t]
-}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {[dict exists $periods $name] || $direction ni {input output}} {
-    continue
+# the chip's derates and no other margin
+read_sdc $constraints
+set_clock_uncertainty 0.0 [all_clocks]
+
+# worst slack of each port by clock, check and edge at the port
+# The launch clock names an output's row and the capture clock an input's; an end without a
+# clock (an unclocked pin under a bound) gets "-". A port with no constrained end gets a row of
+# its own, so that the two sides can be held port by port. A port whose every end is only
+# bounded (set_max_delay) has one row for each edge under "bound", its worst end whatever the
+# clock, since the model cannot hold an end without a clock.
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach drive {ideal sdc} {
+  if {$drive eq "sdc"} {
+    eval $driver
   }
-  set way [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach path_side {max min} {
-    foreach path_end [find_timing_paths $way $port -path_delay $path_side -group_path_count 100 \
-                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set slack [get_property $path_end slack]
-      if {[$path_end is_unconstrained] || ![string is double -strict $slack]} {
-        continue
+  set stream [open $views/compare/${subject}_${label}_$drive.tsv w]
+  puts $stream [join {port direction side transition clock slack arrival required bounded} \t]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in $clocks || $direction ni {input output}} {
+      continue
+    }
+    set found 0
+    foreach {path_side transition} {max rise max fall min rise min fall} {
+      set way [expr {$direction eq "input" ? "-${transition}_from" : "-${transition}_to"}]
+      set ends {}
+      set bound 1
+      foreach path_end [find_timing_paths $way $port -path_delay $path_side -group_path_count 1000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set slack [get_property $path_end slack]
+        # a bound reaching a pin of the model that has no arc ends on the model's boundary, where
+        # flat timing finds no end, so it is no arc of the model
+        if {$subject ne "flat" && $direction eq "input" && [$path_end target_clk] in {"" NULL}} {
+          continue
+        }
+        if {![$path_end is_unconstrained] && [string is double -strict $slack]} {
+          lappend ends $path_end
+          set bound [expr {$bound && [$path_end is_path_delay]}]
+        }
       }
-      set arrival [expr {[$path_end data_arrival_time] * 1e9}]
-      set start [get_property [lindex [get_property $path_end points] 0] arrival]
-      set margin [expr {[$path_end margin] * 1e9}]
-      set latency [expr {[$path_end target_clk_delay] * 1e9}]
-      set delay [expr {$arrival - $start}]
-      if {$direction eq "output"} {
-        set figure clock_to_output_$path_side
-        set clock [get_property $path_end startpoint_clock]
-        set value $arrival
-      } else {
-        set figure [expr {$path_side eq "max" ? "setup" : "hold"}]
-        set clock [$path_end target_clk]
-        set value [expr {$path_side eq "max" ? $delay + $margin - $latency : $latency + $margin - $delay}]
+      set worst {}
+      foreach path_end $ends {
+        set slack [get_property $path_end slack]
+        if {$direction eq "output"} {
+          set clock [get_property $path_end startpoint_clock]
+        } else {
+          set clock [$path_end target_clk]
+        }
+        set clock [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
+        if {$bound && $path_side eq "max"} {
+          set clock bound
+        }
+        if {[dict exists $worst $clock] && [lindex [dict get $worst $clock] 0] <= $slack} {
+          continue
+        }
+        dict set worst $clock [list $slack [format %.4f [expr {[$path_end data_arrival_time] * 1e9}]] \
+          [format %.4f [expr {[$path_end data_required_time] * 1e9}]] [$path_end is_path_delay]]
       }
-      set clock [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
-      puts $stream [join [list $name $direction $path_side $clock $figure [format %.4f $value] \
-        [format %.4f $delay] [format %.4f $margin] [format %.4f $latency] $slack \
-        [$path_end is_path_delay]] \t]
+      dict for {clock row} $worst {
+        puts $stream [join [list $name $direction $path_side $transition $clock \
+          [format %.4f [lindex $row 0]] {*}[lrange $row 1 end]] \t]
+        set found 1
+      }
+    }
+    if {!$found} {
+      puts $stream [join [list $name $direction - - - - - - -] \t]
     }
   }
+  close $stream
+  puts "compare-views: wrote $views/compare/${subject}_${label}_$drive.tsv"
 }
-close $stream
-puts "compare-views: wrote $views/compare_${subject}_$compared.tsv"
