@@ -95,3 +95,31 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/flow build/signoff
+
+# the released database timed with each standard-cell Liberty, the flow's copy and the kit's
+# libs.ref revision, one session for each mode and corner since the clock latencies of several
+# corners mix in one; then the two revisions' cell data and slacks side by side
+LIBREV_DIR ?= build/library_revision
+LIBREV_SIGNOFF ?= build/signoff/upa
+LIBREV_LIBRARIES = flow=$(FLOW_HOME)/platforms/ihp-sg13g2/lib kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+.PHONY: library-revision
+library-revision:
+	rm -rf $(LIBREV_DIR)
+	mkdir -p $(LIBREV_DIR)
+	for library in $(LIBREV_LIBRARIES); do for mode in func shift; do for corner in slow fast; do \
+	  $(ORFS) run FLOW_VARIANT=$(SIGNOFF_VARIANT) RUN_SCRIPT=$(UPA_ROOT)/scripts/library_revision.tcl \
+	    RUN_LOG_NAME_STEM=library_revision_$${library%%=*}_$${mode}_$$corner \
+	    LIBREV_LIBRARY_DIR=$${library#*=} LIBREV_MODE=$$mode LIBREV_CORNER=$$corner \
+	    LIBREV_PARASITICS=$(abspath $(LIBREV_SIGNOFF))/parasitics \
+	    LIBREV_OUT=$(abspath $(LIBREV_DIR))/$${library%%=*}/$$mode/$$corner || exit 1; \
+	done; done; done
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(PYTHON) scripts/library_revision.py cells \
+	    --old $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib \
+	    --new $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib \
+	    --netlist $(SIGNOFF_RESULTS)/6_final.v --table $(LIBREV_DIR)/cells_$$corner.tsv \
+	    > $(LIBREV_DIR)/cells_$$corner.txt || exit 1; \
+	done
+	set -o pipefail; $(PYTHON) scripts/library_revision.py slack --build $(LIBREV_DIR) \
+	  --cells $(LIBREV_DIR)/cells_slow_1p08V_125C.tsv $(LIBREV_DIR)/cells_fast_1p32V_m40C.tsv \
+	  --signoff $(LIBREV_SIGNOFF)/report.json | tee $(LIBREV_DIR)/slack.txt
