@@ -123,3 +123,12 @@ library-revision:
 	set -o pipefail; $(PYTHON) scripts/library_revision.py slack --build $(LIBREV_DIR) \
 	  --cells $(LIBREV_DIR)/cells_slow_1p08V_125C.tsv $(LIBREV_DIR)/cells_fast_1p32V_m40C.tsv \
 	  --signoff $(LIBREV_SIGNOFF)/report.json | tee $(LIBREV_DIR)/slack.txt
+
+# static drop with only the chip's TopMetal2 crossings as the feed (run record Supply feed from
+# the chip's straps), on the database and power of make signoff
+.PHONY: supply-feed
+supply-feed:
+	$(PYTHON) scripts/supply_feed.py --odb $(SIGNOFF_RESULTS)/6_final.odb \
+	  --power build/signoff/upa/power/instances.tsv \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --out build/supply_feed --jobs 3

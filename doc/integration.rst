@@ -27,10 +27,13 @@ variant into ``build/flow/views``. None of it is committed.
      - the layout that the sign-off judged (``6_final.gds``)
    * - ``upa.lef``
      - abstract: outline, signal pins, supply pins, obstructions
-   * - ``upa_slow_1p08V_125C.lib``
-     - timing model, functional mode, slow corner
-   * - ``upa_fast_1p32V_m40C.lib``
-     - timing model, functional mode, fast corner
+   * - ``upa_slow_1p08V_125C.lib``, ``upa_fast_1p32V_m40C.lib``
+     - timing model, functional mode, slow and fast corner
+   * - ``upa_slow_1p08V_125C_early.lib``, ``upa_fast_1p32V_m40C_early.lib``
+     - the same models with the earliest clock-to-output, read with ``-min``
+   * - ``upa_shift_slow_1p08V_125C.lib``, ``upa_shift_fast_1p32V_m40C.lib``, and their
+       ``_early.lib``
+     - timing model, scan shift mode (25 MHz on both clocks), slow and fast corner
    * - ``upa.v``
      - final gate-level netlist, without physical-only cells
    * - ``upa_slow.spef``, ``upa_fast.spef``
@@ -41,9 +44,11 @@ variant into ``build/flow/views``. None of it is committed.
      - measured clock arrival at the sinks of ``clk`` and ``hclk``
 
 ``make views`` also checks the abstract against the database (``scripts/check_lef.py``) and
-each SDC against the project's constraints, and stops on a difference. ``make views-compare``
-then times the models beside the routed block (run record Liberty views against the routed
-block).
+each SDC against the project's constraints, and stops on a difference. It then times each
+model against the routed block and writes the hand-off models with the measured differences
+(run record Accuracy of the Liberty views). ``make views-compare`` times the hand-off models
+once more and fails if any arc is more than 0.010 ns optimistic or 0.100 ns pessimistic against
+flat timing. The folder ``compare/`` holds the raw models and the timing behind both steps.
 
 Outline and pins
 ----------------
@@ -368,10 +373,56 @@ ring at its pins. The straps run over the whole height of the block, from y = 6.
 um, and the chip connects to them from TopMetal2 through TopVia2.
 
 The static IR drop of the sign-off is 0.09% of the supply (1.1 mV) at the typical corner's
-power of 153.5 mW on the bench workload. The sign-off feeds each net over every TopMetal1 pin
-along its whole length, so the figure is an estimate that holds only if the chip's TopMetal2
-grid reaches every one of the 31 VDD and 31 VSS shapes, with vias along their length. The drop
-with the chip's real feed points has not been analyzed.
+power of 153.5 mW on the bench workload, with each net fed over every TopMetal1 pin along its
+whole length. Fed only where horizontal TopMetal2 straps of the chip, 2.2 um wide, cross the
+block's straps, and with a contact of negligible resistance at each crossing, the drop stays
+within 3% of 1.2 V up to a chip strap pitch of 2,000 um at every offset of the chip's grid that
+was run (run record Supply feed from the chip's straps). With a single TopVia2 cut at each
+crossing the limit holds up to 1,600 um. These figures are the block's own drop, which adds to
+the drop in the chip's grid up to the crossings, so the chip must keep its pitch well below
+these values to leave itself a share of the limit. Chip straps parallel to the block's straps
+feed it only where they lie over a strap of the same net, so they must be placed on the
+block's strap positions (VDD at x = 70.56 + 50.4 k um, VSS 25.2 um to the west of each).
+
+.. list-table:: Worst static drop with only the chip's crossings as the feed, at the worst offset run
+   :header-rows: 1
+
+   * - chip strap pitch (um)
+     - VDD (mV)
+     - VSS (mV)
+     - worst (% of 1.2 V)
+   * - 50
+     - 0.85
+     - 1.10
+     - 0.09
+   * - 100
+     - 0.87
+     - 1.13
+     - 0.09
+   * - 200
+     - 0.99
+     - 1.26
+     - 0.11
+   * - 400
+     - 1.45
+     - 1.80
+     - 0.15
+   * - 800
+     - 4.35
+     - 4.30
+     - 0.36
+   * - 1,600
+     - 21.47
+     - 21.23
+     - 1.79
+   * - 2,000
+     - 33.07
+     - 32.59
+     - 2.76
+   * - 2,400
+     - 36.20
+     - 35.68
+     - 3.02
 
 Keep-outs and layers
 --------------------
@@ -604,24 +655,140 @@ Views and corners
      -
 
 The kit has no SRAM view at -40 C, so the fast view pairs the standard cells at -40 C with the
-SRAMs at -55 C. The views are written in functional mode, with ``test_mode`` and ``scan_en``
-low, each corner in a session of its own, from the constraints without the ports' driving
-cells. They were made with the flow's standard-cell Liberty (the OpenROAD flow's copy of the
-kit's cells, revision 0.1.3). The kit's own ``libs.ref`` carries revision 0.1.4, with which,
-on the earlier database of the run record ECO with strong buffers and unrouted changes, the
-same netlist, parasitics and constraints gave a worst setup slack of -0.310 ns at the slow
-corner instead of -0.196 ns, so the chip must time the block with the flow's revision.
+SRAMs at -55 C. The views are written in functional mode (``test_mode`` and ``scan_en`` low)
+and in scan shift mode (both high), each corner and mode in a session of its own, from the
+constraints without the ports' driving cells. The block is signed off with the flow's standard-cell Liberty, revision 0.1.3
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), and the views are written with it. With the kit's
+``libs.ref`` revision 0.1.4, whose capacitance ranges spread the input pin loads, the same
+database, parasitics and constraints give a worst setup slack of -0.008 ns at the slow corner
+in functional mode instead of +0.115 ns, and a worst hold slack of +0.025 ns at the fast corner
+instead of +0.051 ns. The chip must therefore time the block with revision 0.1.3 (run record
+Standard-cell Liberty revision).
 
-The models are estimates. Beside flat timing of the routed block with the same constraints and
-parasitics, their setup is smaller by up to 0.27 ns at the slow corner and 0.10 ns at the fast
-corner, the largest on the AHB-Lite inputs, and their hold by up to 0.13 ns and 0.05 ns. Their
-earliest clock-to-output is later by up to 0.23 ns and 0.09 ns, and their latest
-clock-to-output earlier by up to 0.20 ns and 0.08 ns, the largest on the scan outputs
-(``compare.rst`` of ``make views-compare`` in the run record Clean run of 63d3d19, made as in
-the run record Liberty views against the routed block). Every difference is optimistic for the
-chip, so a chip timed with the models should keep 0.3 ns of margin on the block's ports at the
-slow corner and 0.12 ns at the fast corner. For sign-off the chip should time the block's
-netlist with its SPEF and ``upa_func.sdc`` or ``upa_shift.sdc``. Read in OpenSTA alone with the
-flow's standard-cell Liberty and the kit's SRAM views, those give the block's sign-off figures:
-a worst setup slack of 0.115 ns at the slow corner and a worst hold slack of 0.051 ns at the
-fast corner, both met.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner and mode has a model and an early model, and the chip reads both for the corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow upa_slow_1p08V_125C.lib
+   read_liberty -corner slow -min upa_slow_1p08V_125C_early.lib
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip timing
+     - models
+   * - functional setup and hold, slow corner
+     - ``upa_slow_1p08V_125C.lib`` with ``upa_slow_1p08V_125C_early.lib``
+   * - functional hold, fast corner
+     - ``upa_fast_1p32V_m40C.lib`` with ``upa_fast_1p32V_m40C_early.lib``
+   * - scan shift at 25 MHz, slow corner
+     - ``upa_shift_slow_1p08V_125C.lib`` with ``upa_shift_slow_1p08V_125C_early.lib``
+   * - scan shift at 25 MHz, fast corner
+     - ``upa_shift_fast_1p32V_m40C.lib`` with ``upa_shift_fast_1p32V_m40C_early.lib``
+
+The functional models hold ``test_mode`` and ``scan_en`` low and the shift models hold them
+high, so neither pin has an arc. The models are valid only as they were compared:
+
+* clocks propagated to ``clk`` and ``hclk`` (with ideal clocks the timer takes the model's
+  clock tree path off every clock-to-output);
+* ``set_timing_derate -early 0.95 -late 1.05`` on cell and net delays, without ``-cell_check``,
+  because the setup and hold constraints already carry the block's derates and the delay tables
+  do not;
+* ``rst_n`` and ``hresetn`` bounded by ``set_max_delay 8.0 -ignore_clock_latency`` from the pin,
+  with no hold check. Their arcs hold the delay from the pin plus the recovery time without the
+  clock latency, so they mean nothing under a setup check against the clock. The functional
+  models' scan inputs and outputs, and the shift models' functional ports, are likewise only
+  bounded at 8.0 ns, from the pin or to it, with the clock latency counted.
+
+Every arc carries the difference to flat timing of the routed block that ``make views``
+measured, with the SDC's drivers (``sg13g2_buf_4``) and with ideal port edges, the larger of the
+two, plus the guard below. The chip's slack on the block's ports is therefore the flat slack
+less the guard and less the remaining differences, at 20 fF on the outputs.
+
+.. list-table:: Guard by port group
+   :header-rows: 1
+
+   * - ports
+     - guard (ns)
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - 0.005
+   * - ``stb_symbol``, ``stb_frame``
+     - 0.005
+   * - AHB-Lite inputs
+     - 0.005
+   * - AHB-Lite outputs
+     - 0.005
+   * - ``irq``
+     - 0.005
+   * - ``scan_in_*``
+     - 0.005
+   * - ``scan_out_*``
+     - 0.005
+   * - ``rst_n``
+     - 0.005
+   * - ``hresetn``
+     - 0.005
+
+.. list-table:: Model less flat slack (ns), largest pessimism left on any arc, either port drive
+   :header-rows: 1
+
+   * - ports
+     - slow, func
+     - slow, shift
+     - fast, func
+     - fast, shift
+   * - samples
+     - 0.034
+     - 0.034
+     - 0.011
+     - 0.024
+   * - strobes
+     - 0.023
+     - 0.023
+     - 0.006
+     - 0.006
+   * - AHB-Lite inputs
+     - 0.040
+     - 0.061
+     - 0.019
+     - 0.080
+   * - AHB-Lite outputs
+     - 0.044
+     - 0.044
+     - 0.015
+     - 0.015
+   * - ``irq``
+     - 0.044
+     - 0.044
+     - 0.015
+     - 0.015
+   * - scan inputs
+     - 0.098
+     - 0.099
+     - 0.041
+     - 0.041
+   * - scan outputs
+     - 0.044
+     - 0.044
+     - 0.015
+     - 0.015
+   * - ``rst_n``
+     - 0.072
+     - 0.071
+     - 0.008
+     - 0.008
+   * - ``hresetn``
+     - 0.042
+     - 0.042
+     - 0.008
+     - 0.008
+
+No arc is optimistic, and every arc is pessimistic by at least the guard. The largest
+differences arise where the two port drives part most, which the model cannot follow because
+its constraints have no slew index. The output tables keep the slope of a lumped load, so at
+loads other than 20 fF the clock-to-output can differ from flat timing by more than this
+table shows. For sign-off the chip should still time the block's netlist with its SPEF and
+``upa_func.sdc`` or ``upa_shift.sdc``.

@@ -484,3 +484,33 @@ Runs
      -
      -
      - rebuild.rst
+   * - views against flat timing, functional and scan shift, release 1.0 database
+     - a6ace82
+     - views, every arc within +0.010 and -0.100 ns of flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - views_accuracy.rst
+   * - release 1.0 database under the kit's Liberty revision 0.1.4
+     - 722965f
+     - timing only
+     - -0.008 (func, slow)
+     -
+     - +0.025 (fast)
+     -
+     -
+     -
+     - library_revision.rst
+   * - IR drop fed at the chip's TopMetal2 crossings, release 1.0 database
+     - supply feed script of this record
+     - IR only, 3% kept up to a 2,000 um chip pitch
+     -
+     -
+     -
+     -
+     -
+     -
+     - supply_feed.rst
