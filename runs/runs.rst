@@ -505,7 +505,7 @@ Runs
      -
      - library_revision.rst
    * - IR drop fed at the chip's TopMetal2 crossings, release 1.0 database
-     - supply feed script of this record
+     - 83ccecd
      - IR only, 3% kept up to a 2,000 um chip pitch
      -
      -
