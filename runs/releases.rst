@@ -17,9 +17,9 @@ cells by the command, and are run on their own (runs/extra_drc.rst).
      - clean ``make signoff`` of 63d3d19 (final DEF md5 06ed6d75567fd4e68897a5a48113c1bd)
      - SIGNOFF PASS, 30 groups
    * - 1.1
-     - see README
-     - the same layout, rebuilt by a clean ``make signoff`` of the release commit
-     - see README
+     - 722965f
+     - clean ``make signoff`` of 722965f, final DEF equal to release 1.0's (runs/release_1_1.rst)
+     - SIGNOFF PASS, 30 groups
 
 History of release 1.0
 ----------------------

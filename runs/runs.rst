@@ -514,3 +514,13 @@ Runs
      -
      -
      - supply_feed.rst
+   * - release 1.1, clean run of the release commit
+     - 722965f
+     - GDS, sign-off PASS, own checks and views check pass, DEF equal to 63d3d19's; --release PASS (30 groups)
+     - +0.115 (sign-off, func, slow)
+     - 0.00
+     - +0.051
+     - 0
+     - 0 (DRC deck)
+     - 1,531,849
+     - release_1_1.rst

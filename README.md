@@ -14,15 +14,23 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **signed off**: one `make signoff` of commit 63d3d19 on a clean
-checkout, in one piece with no step by hand, gave SIGNOFF PASS (28 groups)
-from the sign-off command, and every one of the project's own checks passed
-in the same run (runs/balanced_run.rst). The figures below are from that run
-and `runs/signoff.csv` holds them. A second clean `make signoff`, of commit
-d8e2a9d, which has the emptied pending list and the same flow, RTL and
-constraints, gave the same verdict and checks and a final DEF equal byte for
-byte. The current commit differs from d8e2a9d only in documents and run
-records.
+The block is **signed off** on this machine: one `make signoff` of commit
+63d3d19 on a clean checkout, in one piece with no step by hand, gave SIGNOFF
+PASS (28 groups) from the sign-off command, and every one of the project's own
+checks passed in the same run (runs/balanced_run.rst). That database is
+release 1.0, and the figures below are from it; `runs/signoff.csv` holds them.
+Release 1.1, one clean `make signoff` of commit 722965f, rebuilt the same
+database (final DEF equal byte for byte), gave SIGNOFF PASS with every own
+check passing and built the views (runs/release_1_1.rst). The current commit
+differs from 722965f only in the supply feed analysis, which `make signoff`
+does not run, and in documents and run records. The part that depends on the
+machine is the global-route stage: a clean `make signoff` of d9a9fd9 on a
+second machine (Intel Xeon, 8 threads) built another routed database from the
+same clock tree database, passed every check and every own check there (setup
++0.128 ns, hold +0.052 ns, stage balance 0.915 ns), and failed only the
+record, on 3,381 excepted endpoints against the recorded 3,362, by inference
+from the release database antenna diode pins on reset and input nets
+(runs/rebuild.rst). The release stays the database of the named run.
 
 RTL freeze is declared at commit 1c383b2, with the outline fixed so that
 cells and macros filled 54% of the core at 1.6:1: core 1470.24 x 2351.16 um,
@@ -50,31 +58,26 @@ runs/stage_balance.rst).
 | stage balance | worst stage-boundary slacks within 1.0 ns | 0.932 ns spread (u_stage3 3.632 ns to u_stage9 4.563 ns) | `make check-balance` |
 | floorplan | 1.6:1, 54% at RTL freeze | 68.2% with macros, routed | `make check-floorplan`, sign-off placement |
 | scan | full scan, chains of at most 1,000 flops, clk and hclk apart | 10 chains (9 on clk, 1 on hclk of 158), every chain shifts | `make scan-sim` |
-| static IR drop | at most 3% per rail | 0.09%, fed over every TopMetal1 pin (an estimate until the chip's feed points are given) | sign-off ir |
+| static IR drop | at most 3% per rail | 0.09% fed over every TopMetal1 pin; fed only where chip straps cross, 0.15% at a 400 um pitch, within 3% up to 2,000 um (3.02% at 2,400 um) | sign-off ir, `make supply-feed` |
 | routing, DRC, LVS | no violation, Metal1 to Metal5 | 0 router violations, DRC and LVS pass | sign-off routing, antenna, drc, lvs |
+| Liberty models against flat timing, both corners and modes | at most 10 ps optimistic, 100 ps pessimistic | 0 optimistic, at most 99 ps pessimistic (`scan_in_9`) | `make views-compare` |
 | power | | 153.5 mW, clock tree 74.9 mW | sign-off power |
 | size | about 33,000 cells | 74,517 cells at FFT_WIDTH 13, 99,310 placed | sign-off size |
 
 The clock arrival at the block's sinks for the chip top, by corner, is in
 doc/integration.rst, with the hand-off views that `make views` builds.
 
-## Release 1.0
+## Releases
 
-Release 1.0 of `upa` was first judged on the clean run of 3319134 by
-`signoff run signoff/upa.toml --release` at commit a7ddf14: SIGNOFF FAIL,
-27 groups passed, slack and electrical failed, since a release allows
-nothing open. The kit's extra DRC rules were not run, as the command leaves
-them out of a release of over 10,000 cells. Release 1.0 went out from the
-database of that run's layout with the ECO of 21f5d54:
-`signoff run signoff/upa.toml --release` from commit fcc6d40 on it gave
-**SIGNOFF PASS** with 29 groups passed, the record included (again without
-the extra DRC rules). The project's stage balance script failed on that
-database (1.901 ns). The database of the clean run of 63d3d19, on which
-the stage balance passes, also meets the release bars:
-`signoff run signoff/upa.toml --release` from commit d8e2a9d on it gave
-**SIGNOFF PASS** with 30 groups passed, the lock and the record included
-(again without the extra DRC rules). The hand-off
-views are described in doc/integration.rst; `make views
+| release | commit | database | `signoff run signoff/upa.toml --release` |
+|---|---|---|---|
+| 1.0 | d8e2a9d | clean `make signoff` of 63d3d19 | SIGNOFF PASS, 30 groups |
+| 1.1 | 722965f | clean `make signoff` of 722965f, final DEF equal to 1.0's | SIGNOFF PASS, 30 groups |
+
+Release 1.1 adds scan shift models, Liberty models corrected against flat timing, the kit's
+extra DRC rules run once (no marker, runs/extra_drc.rst), the timing under the kit's newer
+Liberty revision and the IR drop with the chip's feed. The history of release 1.0 is in
+runs/releases.rst. The hand-off views are described in doc/integration.rst; `make views
 FLOW_VARIANT=base_eco` builds them from any routed database.
 
 ## What is closed and what is open
@@ -87,20 +90,24 @@ their shift simulation, the clock trees (insertion, skew and every clock
 pin's slew within target), setup, hold and the electrical limits, the stage
 balance, estimates that match extraction (runs/rc_correlation.rst), the flow
 to GDS with two ECO rounds that `make signoff` runs end to end, DRC, LVS and
-antennas, the floorplan, the hand-off views with their checks and
-comparison, and the integration notes. `signoff/pending` is empty.
+antennas, the kit's extra DRC rules (run once on the released GDS, no
+marker), the floorplan, the hand-off views in functional and scan shift mode
+with models held within 10 ps optimistic and 100 ps pessimistic of flat
+timing, the IR drop with the chip's TopMetal2 feed (within 3% up to a chip
+strap pitch of 2,000 um), and the integration notes. `signoff/pending` is empty.
 
 Open:
 
+- a rebuild on another machine: the global-route stage gave another database
+  on a second machine, whose sign-off failed the record's excepted endpoints
+  (3,381 against 3,362); the cause was not found (runs/rebuild.rst).
+- the kit's newer standard-cell Liberty (libs.ref revision 0.1.4): the released
+  database fails setup by 0.008 ns at the slow corner with it, against +0.115
+  ns with the flow's revision 0.1.3 that the block is signed off with
+  (runs/library_revision.rst).
 - the stage balance has 0.068 ns in hand after the ECO, whose hold repair
   does not see the boundaries (runs/balanced_run.rst).
-- repeats across machines: on this machine at 8 threads every stage,
-  the ECO included, repeats line for line (runs/repeatability.rst). A
-  trial with the same settings but without the flow's balance printout
-  inside the incremental global route gave a different routed database
-  (runs/stage_balance.rst).
-- the IR drop with the chip's real feed points. The cell count is more than
-  twice the planned 33,000.
+- the cell count is more than twice the planned 33,000.
 
 ## Using it
 
@@ -120,10 +127,16 @@ the placed database, and holds the placement to the floorplan targets.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make final`, `make eco`, `make check-clock`, `make check-balance`,
-`make views` and `make views-compare` (hand-off views and their comparison
-with the routed block), `make signoff` (the whole sign-off from a clean
-checkout, hours), `make scan-sim`, `make picture`, `make tables`, `make cases`,
-`scripts/check_latency.py` and `scripts/four_state.sh`.
+`make views` and `make views-compare` (hand-off views in functional and scan
+shift mode, and their check against the routed block, which fails on an arc
+outside the bounds given in doc/integration.rst), `make signoff` (the whole
+sign-off from a clean checkout, hours), `make stage-digests` (md5 of each
+stage's database, to compare rebuilds), `make extra-drc` (the kit's extra DRC
+rules, 40 minutes), `make library-revision` (the routed database under the
+kit's newer standard-cell Liberty), `make supply-feed` (IR drop fed only where
+the chip's TopMetal2 straps cross the block's), `make scan-sim`,
+`make picture`, `make tables`, `make cases`, `scripts/check_latency.py` and
+`scripts/four_state.sh`.
 
 ## Layout of the repository
 
