@@ -61,7 +61,10 @@ each corner and mode with both port drives:
 
 ``make library-revision`` on the same build repeated the figures of the run record
 Standard-cell Liberty revision exactly (setup -0.0075 ns in functional mode at the slow corner
-with the kit's revision 0.1.4).
+with the kit's revision 0.1.4), and ``scripts/supply_feed.py``, run with the arguments of
+``make supply-feed`` on that build's database and power (36 min 44 s, three sessions at a
+time), gave a ``drop.tsv`` equal in every case to that of the run record Supply feed from the
+chip's straps (111 lines).
 
 Not checked: the kit's extra DRC rules were run on the release 1.0 GDS (run record The kit's
 extra DRC rules on the released GDS), not on this run's, which differs from it only in its
