@@ -424,6 +424,11 @@ block's strap positions (VDD at x = 70.56 + 50.4 k um, VSS 25.2 um to the west o
      - 35.68
      - 3.02
 
+The GDS passes the kit's main DRC rules in every sign-off run, and the kit's extra rules
+(maximum rule set, latch-up, slot and fill rules, 862 rules in all) were run once on the GDS of
+release 1.0 with no marker (run record The kit's extra DRC rules on the released GDS). The
+density rules were not run, since the block carries no metal fill.
+
 Keep-outs and layers
 --------------------
 
@@ -664,6 +669,55 @@ database, parasitics and constraints give a worst setup slack of -0.008 ns at th
 in functional mode instead of +0.115 ns, and a worst hold slack of +0.025 ns at the fast corner
 instead of +0.051 ns. The chip must therefore time the block with revision 0.1.3 (run record
 Standard-cell Liberty revision).
+
+.. list-table:: Worst slack of the routed block (ns) by standard-cell Liberty revision
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - 0.1.3 (signed off)
+     - 0.1.4 (libs.ref)
+   * - functional
+     - slow
+     - setup
+     - +0.115
+     - -0.008
+   * - functional
+     - slow
+     - hold
+     - +0.189
+     - +0.163
+   * - functional
+     - fast
+     - setup
+     - +3.650
+     - +3.621
+   * - functional
+     - fast
+     - hold
+     - +0.051
+     - +0.025
+   * - scan shift
+     - slow
+     - setup
+     - +0.950
+     - +0.916
+   * - scan shift
+     - slow
+     - hold
+     - +0.317
+     - +0.273
+   * - scan shift
+     - fast
+     - setup
+     - +5.362
+     - +5.305
+   * - scan shift
+     - fast
+     - hold
+     - +0.087
+     - +0.064
 
 Timing models
 ~~~~~~~~~~~~~
