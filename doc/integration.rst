@@ -50,6 +50,11 @@ model against the routed block and writes the hand-off models with the measured 
 once more and fails if any arc is more than 0.010 ns optimistic or 0.100 ns pessimistic against
 flat timing. The folder ``compare/`` holds the raw models and the timing behind both steps.
 
+The GDS passes the kit's main DRC rules in every sign-off run, and the kit's extra rules
+(maximum rule set, latch-up, slot and fill rules, 862 rules in all) were run once on the GDS of
+release 1.0 with no marker (run record The kit's extra DRC rules on the released GDS). The
+density rules were not run, since the block carries no metal fill.
+
 Outline and pins
 ----------------
 
@@ -423,11 +428,6 @@ block's strap positions (VDD at x = 70.56 + 50.4 k um, VSS 25.2 um to the west o
      - 36.20
      - 35.68
      - 3.02
-
-The GDS passes the kit's main DRC rules in every sign-off run, and the kit's extra rules
-(maximum rule set, latch-up, slot and fill rules, 862 rules in all) were run once on the GDS of
-release 1.0 with no marker (run record The kit's extra DRC rules on the released GDS). The
-density rules were not run, since the block carries no metal fill.
 
 Keep-outs and layers
 --------------------
