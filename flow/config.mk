@@ -27,11 +27,13 @@ UPA_SRAMS = \
 export ADDITIONAL_LEFS = $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/gds/$(sram).gds)
 
-# corners: setup at slow, hold at both
+# corners: setup at slow, hold at both. The kit-library ECO gives the kit's own standard-cell
+# directory in UPA_STDCELL_LIB_DIR.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+UPA_STDCELL_LIB_DIR ?= $(PLATFORM_DIR)/lib
+export SLOW_LIB_FILES = $(UPA_STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(UPA_STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(UPA_SRAMS),$(UPA_SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(UPA_FLOW)/layer_rc.tcl

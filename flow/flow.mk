@@ -64,7 +64,9 @@ VIEWS_DIR ?= $(FLOW_WORK)/views
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
 VIEWS_CONDITIONS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
-VIEWS_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+# the standard-cell Liberty is the flow's copy unless UPA_STDCELL_LIB_DIR names another, which
+# the flow's own runs then read too
+VIEWS_STDCELL = $(or $(UPA_STDCELL_LIB_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2/lib)/sg13g2_stdcell
 .PHONY: views
 views:
 	rm -rf $(VIEWS_DIR)
@@ -132,18 +134,19 @@ views-compare:
 	set -o pipefail; python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) | tee $(VIEWS_DIR)/compare.rst
 
 # clock tree and transform stage balance at the slow corner, on a database from the tree on: the
-# routed one by default, with its extracted parasitics if there are any
+# routed one by default, with its extracted parasitics if there are any, and the standard cells
+# of UPA_STDCELL_LIB_DIR if it is given
 .PHONY: check-clock check-balance
 CHECK_STAGE ?= 6_final
 CHECK_ODB ?= $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 CHECK_SPEF ?= $(wildcard $(FLOW_RESULTS)/$(CHECK_STAGE).spef)
 
 check-clock:
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIB_DIR=$(UPA_STDCELL_LIB_DIR) \
 	  openroad -no_splash -exit $(UPA_ROOT)/scripts/check_clock_tree.tcl
 
 check-balance:
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIB_DIR=$(UPA_STDCELL_LIB_DIR) \
 	  openroad -no_splash -exit $(UPA_ROOT)/scripts/check_stage_balance.tcl
 
 # ECO on the routed database: rounds of extraction, repair on the extracted delays and
@@ -172,3 +175,43 @@ eco:
 	  rm -f $(ECO_RESULTS)/6_eco_round$${round}_*.spef; \
 	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
+# ECO for the kit's own standard-cell Liberty on the released database, in a variant of its
+# own: rounds of extraction and repair timed with the kit's revision, then the result streamed
+# again. The start variant's database stays as it is.
+KITLIB_START ?= base_eco
+KITLIB_VARIANT ?= kitlib
+KITLIB_ROUNDS ?= 2
+KITLIB_REVISION = 0.1.4
+KITLIB_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KITLIB_START_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(KITLIB_START)
+KITLIB_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(KITLIB_VARIANT)
+KITLIB_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/upa/$(KITLIB_VARIANT)
+KITLIB_ORFS = $(ORFS) FLOW_VARIANT=$(KITLIB_VARIANT) UPA_STDCELL_LIB_DIR=$(KITLIB_LIB_DIR)
+# setup and hold margins on the sign-off's extraction, and the stage balance spread that the
+# repair aims at (Clocking, Stage balance)
+KITLIB_SETUP_MARGIN ?= 0.1
+KITLIB_HOLD_MARGIN ?= 0.05
+KITLIB_SPREAD ?= 0.85
+KITLIB_SEQUENCE ?= sizeup,split,buffer
+.PHONY: eco-kitlib
+eco-kitlib:
+	rm -rf $(KITLIB_RESULTS) $(KITLIB_LOGS)
+	mkdir -p $(KITLIB_RESULTS) $(KITLIB_LOGS)
+	cp $(KITLIB_START_RESULTS)/*.odb $(KITLIB_START_RESULTS)/*.sdc $(KITLIB_START_RESULTS)/1_2_yosys.v $(KITLIB_RESULTS)/
+	cp $(KITLIB_START_RESULTS)/6_final.odb $(KITLIB_RESULTS)/6_1_fill.odb
+	cp $(KITLIB_START_RESULTS)/6_final.sdc $(KITLIB_RESULTS)/6_1_fill.sdc
+	rm -f $(KITLIB_RESULTS)/6_final.odb
+	for round in $$(seq 1 $(KITLIB_ROUNDS)); do \
+	  UPA_ECO_ODB=$(KITLIB_RESULTS)/6_1_fill.odb UPA_ECO_SPEF=$(KITLIB_RESULTS)/6_eco_round$$round \
+	    UPA_TECH_LEF=$(ECO_TECH_LEF) UPA_RCX_RULES=$(ECO_RCX_RULES) \
+	    openroad -no_splash -exit $(UPA_ROOT)/flow/eco_extract.tcl > $(KITLIB_LOGS)/6_eco_kitlib_extract_$$round.log 2>&1 \
+	    || { tail -n 20 $(KITLIB_LOGS)/6_eco_kitlib_extract_$$round.log; exit 1; }; \
+	  $(KITLIB_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/eco_kitlib.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_kitlib_$$round UPA_ECO_ROUND=$$round \
+	    UPA_ECO_SPEF=$(KITLIB_RESULTS)/6_eco_round$$round UPA_KITLIB_REVISION=$(KITLIB_REVISION) \
+	    UPA_KITLIB_SETUP_MARGIN=$(KITLIB_SETUP_MARGIN) UPA_KITLIB_HOLD_MARGIN=$(KITLIB_HOLD_MARGIN) \
+	    UPA_KITLIB_SPREAD=$(KITLIB_SPREAD) UPA_KITLIB_SEQUENCE=$(KITLIB_SEQUENCE) || exit 1; \
+	  rm -f $(KITLIB_RESULTS)/6_eco_round$${round}_*.spef; \
+	done
+	$(KITLIB_ORFS) do-6_final.sdc do-6_report do-gds

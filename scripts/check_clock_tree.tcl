@@ -7,10 +7,9 @@ if {[info exists ::env(SKEW_LIMIT_NS)] && $::env(SKEW_LIMIT_NS) ne ""} {
   set skew_limit $::env(SKEW_LIMIT_NS)
 }
 set root [file normalize [file dirname [info script]]/..]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # slow corner, macros by their own views
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source $root/scripts/slow_stdcell.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set macros {}

@@ -3,10 +3,9 @@ if {[info exists ::env(BALANCE_LIMIT_NS)] && $::env(BALANCE_LIMIT_NS) ne ""} {
   set limit $::env(BALANCE_LIMIT_NS)
 }
 set root [file normalize [file dirname [info script]]/..]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # slow corner, macros by their own views
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source $root/scripts/slow_stdcell.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set macros {}

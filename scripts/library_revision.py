@@ -472,6 +472,145 @@ def slack(options):
         print(line)
 
 
+def read_paths(path):
+    # report_checks -format full_clock_expanded -fields {slew cap fanout}: one dict per path
+    try:
+        with open(path) as stream:
+            lines = stream.read().split("\n")
+    except OSError as error:
+        fail(str(error))
+    paths = []
+    path = None
+    columns = None
+    for line in lines:
+        if line.startswith("Startpoint: "):
+            path = {"start": line.split()[1], "points": [], "section": "launch"}
+            paths.append(path)
+            columns = None
+            continue
+        if path is None:
+            continue
+        if line.startswith("Endpoint: "):
+            path["end"] = line.split()[1]
+            path["check"] = ""
+        elif "end" in path and not path["check"] and line.lstrip().startswith("("):
+            path["check"] = line.strip()
+        elif line.startswith("Path Group: "):
+            path["group"] = line.split()[2]
+        elif line.lstrip().startswith("Fanout") and "Description" in line:
+            columns = [(match.group(), match.end()) for match in re.finditer(r"\S+", line)][:-1]
+        elif columns and re.search(r"\S", line) and not line.lstrip().startswith("---"):
+            tokens = [(match.group(), match.end()) for match in re.finditer(r"\S+", line)]
+            values = {}
+            index = 0
+            while index < len(tokens) and re.fullmatch(r"-?[0-9.]+(e-?[0-9]+)?", tokens[index][0]):
+                text, end = tokens[index]
+                name = min(columns, key=lambda column: abs(column[1] - end))[0]
+                values[name.lower()] = float(text)
+                index += 1
+            rest = [text for text, _ in tokens[index:]]
+            if rest and rest[0] in ("^", "v"):
+                rest = rest[1:]
+            description = " ".join(rest)
+            if description.startswith("slack"):
+                path["slack"] = values["time"]
+                path = None
+                continue
+            if description == "data arrival time" and path["section"] == "launch":
+                path["arrival"] = values["time"]
+                path["section"] = "capture"
+                continue
+            point = {"what": description, "section": path["section"], **values}
+            if path["section"] == "capture" and description == "data required time":
+                path["required"] = values["time"]
+                path["section"] = "done"
+            if path["section"] != "done":
+                path["points"].append(point)
+    for path in paths:
+        if "slack" not in path or "arrival" not in path or "required" not in path:
+            fail(f"{path}: a path of {path.get('start')} has no slack, arrival or required time")
+    return paths
+
+
+def path_parts(path):
+    # launch clock to the start register's clock pin, data path, capture clock, adjustments
+    launch = [point for point in path["points"] if point["section"] == "launch"]
+    capture = [point for point in path["points"] if point["section"] == "capture"]
+    start_index = next((index for index, point in enumerate(launch)
+                        if point["what"].split(" ")[0].startswith(path["start"] + "/")), None)
+    if start_index is not None:
+        launch_clock = launch[start_index]["time"]
+    else:
+        start_index = next((index for index, point in enumerate(launch)
+                            if point["what"].split(" ")[0] == path["start"]), None)
+        if start_index is None:
+            fail(f"no start point {path['start']} in its path")
+        launch_clock = launch[start_index - 1]["time"] if start_index else 0.0
+    pins = {}
+    for index, point in enumerate(launch[start_index:], start_index):
+        pin = point["what"].split(" ")[0]
+        pins[pin] = point
+    pin_points = [point for point in capture if "(" in point["what"]
+                  and not point["what"].startswith(("clock ", "library ", "data "))]
+    named = {point["what"]: point.get("delay", 0.0) for point in capture}
+    return {"launch_clock": launch_clock, "data": path["arrival"] - launch_clock,
+            "capture_clock": pin_points[-1]["time"] if pin_points else 0.0,
+            "crpr": named.get("clock reconvergence pessimism", 0.0),
+            "library": sum(value for name, value in named.items() if name.startswith("library")),
+            "pins": pins}
+
+
+def paths(options):
+    # the hundred worst paths of each mode, corner and side under the second revision against
+    # the same endpoints under the first: what part of the path lost the slack, and which
+    # drivers carry the loss on many paths
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            for side, report in (("setup", "setup_100.rpt"), ("hold", "hold_100.rpt")):
+                first = {(path["end"], path["check"], path["group"]): path for path in read_paths(f"{options.build}/{options.names[0]}/{mode}/{corner}/{report}")}
+                second = sorted(read_paths(f"{options.build}/{options.names[1]}/{mode}/{corner}/{report}"),
+                                key=lambda path: path["slack"])[:options.count]
+                if not second:
+                    fail(f"{mode} {corner} {side}: no paths")
+                matched = [(first[path["end"], path["check"], path["group"]], path) for path in second
+                           if (path["end"], path["check"], path["group"]) in first]
+                print(f"{mode} {corner} {side}: {len(second)} worst paths with {options.names[1]}, "
+                      f"slack {second[0]['slack']:+.4f} to {second[-1]['slack']:+.4f} ns, "
+                      f"{len(matched)} among the {options.names[0]} report's worst")
+                if not matched:
+                    continue
+                totals = {key: 0.0 for key in ("slack", "launch_clock", "data", "capture_clock", "crpr", "library")}
+                drivers = {}
+                same = 0
+                for old, new in matched:
+                    old_parts, new_parts = path_parts(old), path_parts(new)
+                    totals["slack"] += new["slack"] - old["slack"]
+                    for key in ("launch_clock", "data", "capture_clock", "crpr", "library"):
+                        totals[key] += new_parts[key] - old_parts[key]
+                    if old["start"] != new["start"]:
+                        continue
+                    same += 1
+                    for pin, point in new_parts["pins"].items():
+                        if pin not in old_parts["pins"] or "fanout" not in point:
+                            continue
+                        entry = drivers.setdefault(pin, {"paths": 0, "change": 0.0, "fanout": point["fanout"],
+                                                         "cap_old": old_parts["pins"][pin].get("cap", 0.0),
+                                                         "cap_new": point.get("cap", 0.0),
+                                                         "cell": point["what"].split(" ")[-1].strip("()")})
+                        entry["paths"] += 1
+                        entry["change"] = max(entry["change"], point.get("delay", 0.0) - old_parts["pins"][pin].get("delay", 0.0))
+                count = len(matched)
+                print("  mean change (ns): slack {slack:+.4f}, launch clock {launch_clock:+.4f}, data path {data:+.4f}, "
+                      "capture clock {capture_clock:+.4f}, reconvergence {crpr:+.4f}, library {library:+.4f}".format(
+                          **{key: value / count for key, value in totals.items()}))
+                print(f"  drivers on the {same} paths with the same startpoint, by paths carried and delay change:")
+                ranked = sorted(drivers.items(), key=lambda item: -item[1]["paths"] * item[1]["change"])
+                for pin, entry in ranked[:options.drivers]:
+                    print(f"    {pin} ({entry['cell']}): {entry['paths']} paths, fanout {entry['fanout']:.0f}, "
+                          f"load {entry['cap_old'] * 1000:.1f} to {entry['cap_new'] * 1000:.1f} fF, "
+                          f"delay {entry['change'] * 1000:+.1f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -485,8 +624,13 @@ def main():
     compare_slack.add_argument("--names", nargs=2, default=["flow", "kit"])
     compare_slack.add_argument("--cells", nargs="+", default=[])
     compare_slack.add_argument("--signoff")
+    compare_paths = commands.add_parser("paths")
+    compare_paths.add_argument("--build", required=True)
+    compare_paths.add_argument("--names", nargs=2, default=["flow", "kit"])
+    compare_paths.add_argument("--count", type=int, default=100)
+    compare_paths.add_argument("--drivers", type=int, default=12)
     options = parser.parse_args()
-    {"cells": cells, "slack": slack}[options.command](options)
+    {"cells": cells, "slack": slack, "paths": paths}[options.command](options)
 
 if __name__ == "__main__":
     main()

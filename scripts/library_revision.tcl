@@ -147,6 +147,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 4 > $out/hold.rpt
 
+# the hundred worst paths of each side, one per endpoint, for the comparison of where the
+# revisions differ
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 4 > $out/setup_100.rpt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 4 > $out/hold_100.rpt
+
 # cells on the worst path of each side
 set stream [open $out/paths.tsv w]
 puts $stream [join {side slack startpoint endpoint pin cell} \t]

@@ -1,0 +1,334 @@
+# One round of the ECO for the kit's standard-cell Liberty on the released database: timing
+# with the kit's revision on the extraction of eco_extract.tcl, setup repair by sizing and
+# buffering, hold repair, then only the new cells placed and their nets rerouted. Every cell
+# of the start database keeps its place, and a cell that would have to move to take a larger
+# size keeps its old one.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set round $::env(UPA_ECO_ROUND)
+set setup_margin $::env(UPA_KITLIB_SETUP_MARGIN)
+set hold_margin $::env(UPA_KITLIB_HOLD_MARGIN)
+set spread_target $::env(UPA_KITLIB_SPREAD)
+
+# the standard cells must be the kit's revision
+foreach corner {SLOW FAST} {
+  set stdcell [lsearch -inline -glob $::env(${corner}_LIB_FILES) */sg13g2_stdcell_*]
+  set stream [open $stdcell]
+  set header [read $stream 4000]
+  close $stream
+  if {![regexp {revision : "\$Revision: ([^ $]+) \$"} $header -> revision]
+      || $revision ne $::env(UPA_KITLIB_REVISION)} {
+    puts "eco_kitlib: $stdcell is not revision $::env(UPA_KITLIB_REVISION)"
+    exit 1
+  }
+  puts "eco_kitlib: [string tolower $corner] corner timed with $stdcell, revision $revision"
+}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(UPA_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+remove_fillers
+global_route -start_incremental
+
+# Placement estimates first, so that nets the repair makes have parasitics, then the
+# extraction of this round's database at both corners over them.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(UPA_ECO_SPEF)_$corner.spef
+}
+
+proc upa_report {tag} {
+  puts "eco_kitlib $tag: setup and hold, worst over both corners"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# where a cell stands, what it is and which net each of its pins takes
+proc upa_cell_state {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+
+set before {}
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [upa_cell_state $inst]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# worst setup slack at each transform unit's boundary, as make check-balance reads it
+source [file join [file dirname [info script]] .. scripts stage_boundary.tcl]
+set boundary_clock_pins {}
+set boundary_data_pins {}
+foreach entry [stage_registers] {
+  lassign $entry register unit kind
+  if {$kind eq "boundary"} {
+    lappend boundary_clock_pins [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    dict lappend boundary_data_pins $unit [get_pins -of_objects $register -filter "lib_pin_name == D"]
+  }
+}
+proc upa_boundary_slacks {data_pins} {
+  set slacks {}
+  dict for {unit pins} $data_pins {
+    set worst 1e30
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set slacks $unit $worst
+  }
+  return $slacks
+}
+proc upa_report_balance {tag data_pins} {
+  set slacks [upa_boundary_slacks $data_pins]
+  set values [dict values $slacks]
+  set highest [tcl::mathfunc::max {*}$values]
+  set lowest [tcl::mathfunc::min {*}$values]
+  puts [format "eco_kitlib %s: stage boundaries %.3f to %.3f ns, spread %.3f ns" $tag $lowest $highest \
+    [expr {$highest - $lowest}]]
+  dict for {unit slack} $slacks {
+    puts [format "  %-11s %.3f" $unit $slack]
+  }
+  return $slacks
+}
+
+upa_report "round $round, before repair"
+set slacks [upa_report_balance "round $round, before repair" $boundary_data_pins]
+
+# Repair works only on negative slack, so each boundary register gets setup uncertainty on
+# its clock pin that leaves exactly the floor of the spread target as zero slack. Setup repair
+# then lifts the low units to the floor, and hold repair, which keeps every setup slack it
+# sees, cannot take them below it again. The pin uncertainty's effect is measured on the
+# highest unit, since it replaces the clock's own uncertainty there.
+set highest [tcl::mathfunc::max {*}[dict values $slacks]]
+set floor [expr {$highest - $spread_target}]
+set highest_unit [lindex [dict keys $slacks] [lsearch -exact -real [dict values $slacks] $highest]]
+set_clock_uncertainty -setup 1.0 $boundary_clock_pins
+set probe [dict get [upa_boundary_slacks [dict create $highest_unit [dict get $boundary_data_pins $highest_unit]]] $highest_unit]
+set base [expr {1.0 - ($highest - $probe)}]
+set_clock_uncertainty -setup [expr {$floor + $base}] $boundary_clock_pins
+puts [format "eco_kitlib: stage boundary floor %.3f ns (highest %.3f less %.3f), %d clock pins at %.3f ns of setup uncertainty" \
+  $floor $highest $spread_target [llength $boundary_clock_pins] [expr {$floor + $base}]]
+
+# cells of the start database by row, with macros, their halos and placement blockages apart,
+# to find what a larger cell overlaps; new cells are placed later around them
+proc upa_placement_index {block before} {
+  set rows {}
+  set tall {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] - [$box yMin] > $row_height} {
+      lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    } else {
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
+  }
+  foreach inst [$block getInsts] {
+    set halo [$inst getHalo]
+    if {[[$inst getMaster] isBlock] && $halo ne "NULL"} {
+      set box [$inst getBBox]
+      lappend tall [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] ""]
+    }
+  }
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return [list $rows $tall $row_spans]
+}
+proc upa_fits {index inst} {
+  lassign $index rows tall row_spans
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {![dict exists $row_spans $y0]} {
+    return 0
+  }
+  set inside 0
+  foreach span [dict get $row_spans $y0] {
+    lassign $span row_x0 row_x1
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach entry [dict get $rows $y0] {
+    lassign $entry other_x0 other_x1 other
+    if {$other ne $inst && $other_x0 < $x1 && $other_x1 > $x0} {
+      return 0
+    }
+  }
+  foreach entry $tall {
+    lassign $entry other_x0 other_y0 other_x1 other_y1 other
+    if {$other ne $inst && $other_x0 < $x1 && $other_x1 > $x0 && $other_y0 < $y1 && $other_y1 > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The loss under the kit's revision is in cell delays behind loads whose upper capacitance
+# bounds add up, so the repair sizes drivers up and splits or buffers their nets. Smaller sizes,
+# pin swaps, clones and buffer removal are left out, and a larger cell that does not fit where
+# it stands goes back to its old size, is held, and the next pass repairs round it.
+set held {}
+set sequence $::env(UPA_KITLIB_SEQUENCE)
+for {set pass 1} {$pass <= 4} {incr pass} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
+  set unfit 0
+  set index [upa_placement_index $block $before]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set master [lindex [dict get $before $name] 1]
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    if {[upa_fits $index $inst]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set_dont_touch [get_cells $name]
+    lappend held $name
+    incr unfit
+  }
+  puts "eco_kitlib: setup pass $pass, $unfit resized cells did not fit in place and keep their size"
+  if {$unfit == 0} {
+    break
+  }
+}
+puts "eco_kitlib: [llength $held] cells held at their size"
+upa_report "round $round, after setup repair"
+
+repair_timing -hold -hold_margin $hold_margin
+foreach name $held {
+  unset_dont_touch [get_cells $name]
+}
+unset_clock_uncertainty -setup $boundary_clock_pins
+upa_report "round $round, after hold repair"
+upa_report_balance "round $round, after repair" $boundary_data_pins
+
+# new cells are legalized around the cells of the start database, which stay where they are
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+      incr resized
+    }
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr added
+  }
+}
+detailed_placement
+
+# Every net of a new or resized cell loses its wires, to be routed again, and so do both the
+# old and the new net of a pin that a split or a hold buffer moved.
+set unroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [upa_cell_state $inst]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {$old eq $state} {
+      continue
+    }
+    if {[lindex $old 1] eq [lindex $state 1]} {
+      foreach old_net [lindex $old 2] new_net [lindex $state 2] {
+        if {$old_net ne $new_net} {
+          dict set unroute $old_net 1
+          dict set unroute $new_net 1
+        }
+      }
+      continue
+    }
+  }
+  foreach net_name [lindex $state 2] {
+    dict set unroute $net_name 1
+  }
+}
+set unrouted 0
+foreach net_name [dict keys $unroute] {
+  set net [$block findNet $net_name]
+  if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+set kinds {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict incr kinds [[$inst getMaster] getName]
+  }
+}
+puts "eco_kitlib round $round: $added cells added ($kinds), $resized resized, $unrouted nets unrouted"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_kitlib_drc.rpt -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted long nets can break the antenna rules again; diodes are placed round the locked cells
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# every start cell stands where it stood
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[$inst getLocation] ne [lindex [dict get $before $name] 0]} {
+    puts "eco_kitlib: $name moved from [lindex [dict get $before $name] 0] to [$inst getLocation]"
+    incr moved
+  }
+  $inst setPlacementStatus [dict get $start_status $name]
+}
+if {$moved} {
+  puts "eco_kitlib: $moved cells of the start database moved"
+  exit 1
+}
+
+# a net that has the name of a cell cannot be written as Verilog
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
