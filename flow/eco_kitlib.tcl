@@ -276,10 +276,10 @@ foreach inst [$block getInsts] {
     dict set unroute $net_name 1
   }
 }
+# findNet does not take the hierarchical names of this netlist, so nets are looked up by name here
 set unrouted 0
-foreach net_name [dict keys $unroute] {
-  set net [$block findNet $net_name]
-  if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[dict exists $unroute [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
@@ -325,7 +325,7 @@ if {$moved} {
 
 # a net that has the name of a cell cannot be written as Verilog
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
+  if {[dict exists $before [$net getName]]} {
     $net rename "[$net getName]_net"
   }
 }
