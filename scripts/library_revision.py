@@ -598,17 +598,19 @@ def paths(options):
                                                          "cap_new": point.get("cap", 0.0),
                                                          "cell": point["what"].split(" ")[-1].strip("()")})
                         entry["paths"] += 1
-                        entry["change"] = max(entry["change"], point.get("delay", 0.0) - old_parts["pins"][pin].get("delay", 0.0))
+                        # a loss is a longer delay on a setup path and a shorter one on a hold path
+                        change = point.get("delay", 0.0) - old_parts["pins"][pin].get("delay", 0.0)
+                        entry["change"] = max(entry["change"], change if side == "setup" else -change)
                 count = len(matched)
                 print("  mean change (ns): slack {slack:+.4f}, launch clock {launch_clock:+.4f}, data path {data:+.4f}, "
                       "capture clock {capture_clock:+.4f}, reconvergence {crpr:+.4f}, library {library:+.4f}".format(
                           **{key: value / count for key, value in totals.items()}))
-                print(f"  drivers on the {same} paths with the same startpoint, by paths carried and delay change:")
+                print(f"  drivers on the {same} paths with the same startpoint, by paths carried and delay lost:")
                 ranked = sorted(drivers.items(), key=lambda item: -item[1]["paths"] * item[1]["change"])
                 for pin, entry in ranked[:options.drivers]:
                     print(f"    {pin} ({entry['cell']}): {entry['paths']} paths, fanout {entry['fanout']:.0f}, "
                           f"load {entry['cap_old'] * 1000:.1f} to {entry['cap_new'] * 1000:.1f} fF, "
-                          f"delay {entry['change'] * 1000:+.1f} ps")
+                          f"delay lost {entry['change'] * 1000:.1f} ps")
 
 
 def main():
