@@ -9,8 +9,10 @@ TopMetal1 straps. The ports and registers are described in the interface descrip
 (Kakinada-UPA interface).
 
 The figures below are from the routed database of the run record Clean run of 63d3d19 (the
-database that ``make signoff`` of the current commit rebuilds), unless stated otherwise. Figures
-that rest on the Liberty models or on the typical corner alone are marked as estimates.
+release 1.0 and 1.1 database), unless stated otherwise. The figures by standard-cell Liberty
+revision are from the kit-library ECO's database (run record ECO for the kit's standard-cell
+Liberty). Figures that rest on the Liberty models or on the typical corner alone are marked as
+estimates.
 
 Hand-off
 --------
@@ -662,62 +664,160 @@ Views and corners
 The kit has no SRAM view at -40 C, so the fast view pairs the standard cells at -40 C with the
 SRAMs at -55 C. The views are written in functional mode (``test_mode`` and ``scan_en`` low)
 and in scan shift mode (both high), each corner and mode in a session of its own, from the
-constraints without the ports' driving cells. The block is signed off with the flow's standard-cell Liberty, revision 0.1.3
-(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), and the views are written with it. With the kit's
-``libs.ref`` revision 0.1.4, whose capacitance ranges spread the input pin loads, the same
-database, parasitics and constraints give a worst setup slack of -0.008 ns at the slow corner
-in functional mode instead of +0.115 ns, and a worst hold slack of +0.025 ns at the fast corner
-instead of +0.051 ns. The chip must therefore time the block with revision 0.1.3 (run record
-Standard-cell Liberty revision).
+constraints without the ports' driving cells.
 
-.. list-table:: Worst slack of the routed block (ns) by standard-cell Liberty revision
+The block is timed with either standard-cell Liberty revision: the flow's copy
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3) or the kit's ``libs.ref`` (revision
+0.1.4), whose capacitance ranges make the timer take the upper bound of each input pin's
+capacitance on late paths and the lower bound on early ones. The database of the kit-library
+ECO (``make eco-kitlib``, run record ECO for the kit's standard-cell Liberty) passes the
+sign-off under both, and ``make views`` builds a model set for each. The chip reads the set
+that matches the Liberty it times its own cells with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip's standard-cell Liberty
+     - model set
+     - built by
+   * - flow's copy, revision 0.1.3
+     - ``build/flow/views``
+     - ``make views views-compare FLOW_VARIANT=kitlib``
+   * - kit's ``libs.ref``, revision 0.1.4
+     - ``build/flow/views_kitlib``
+     - ``make views views-compare FLOW_VARIANT=kitlib UPA_STDCELL_LIB_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib VIEWS_DIR=build/flow/views_kitlib``
+
+The released database of release 1.1 has no model set for revision 0.1.4, and under it misses
+setup by 0.008 ns (run record Standard-cell Liberty revision).
+
+.. list-table:: Worst slack (ns) of the kit-library ECO's database by standard-cell Liberty revision, from the sign-off
    :header-rows: 1
 
    * - mode
      - corner
      - check
-     - 0.1.3 (signed off)
-     - 0.1.4 (libs.ref)
+     - 0.1.3
+     - 0.1.4
    * - functional
      - slow
      - setup
-     - +0.115
-     - -0.008
+     - +0.137
+     - +0.104
    * - functional
      - slow
      - hold
-     - +0.189
+     - +0.190
      - +0.163
    * - functional
+     - typical
+     - hold
+     - +0.110
+     - +0.090
+   * - functional
      - fast
      - setup
-     - +3.650
-     - +3.621
+     - +3.648
+     - +3.618
    * - functional
      - fast
      - hold
+     - +0.070
      - +0.051
-     - +0.025
    * - scan shift
      - slow
      - setup
-     - +0.950
-     - +0.916
+     - +0.980
+     - +0.946
    * - scan shift
      - slow
      - hold
-     - +0.317
-     - +0.273
+     - +0.324
+     - +0.280
    * - scan shift
      - fast
      - setup
-     - +5.362
-     - +5.305
+     - +5.373
+     - +5.315
    * - scan shift
      - fast
      - hold
-     - +0.087
-     - +0.064
+     - +0.089
+     - +0.066
+
+The measured clock arrival at the sinks of the kit-library ECO's database (``insertion_delay.txt``
+of each model set, clock ports driven as in the constraints, derates 0.95 and 1.05) is the same
+in the mean under both revisions, and spreads by up to 44 ps more under 0.1.4:
+
+.. list-table:: Clock arrival (ns) of the kit-library ECO's database
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - revision
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - ``clk``
+     - slow
+     - 0.1.3
+     - 1.641
+     - 1.814
+     - 2.019
+     - 0.378
+   * - ``clk``
+     - slow
+     - 0.1.4
+     - 1.619
+     - 1.813
+     - 2.041
+     - 0.422
+   * - ``clk``
+     - fast
+     - 0.1.3
+     - 0.706
+     - 0.791
+     - 0.902
+     - 0.196
+   * - ``clk``
+     - fast
+     - 0.1.4
+     - 0.692
+     - 0.790
+     - 0.917
+     - 0.225
+   * - ``hclk``
+     - slow
+     - 0.1.3
+     - 0.957
+     - 1.096
+     - 1.361
+     - 0.404
+   * - ``hclk``
+     - slow
+     - 0.1.4
+     - 0.949
+     - 1.096
+     - 1.370
+     - 0.421
+   * - ``hclk``
+     - fast
+     - 0.1.3
+     - 0.409
+     - 0.486
+     - 0.616
+     - 0.208
+   * - ``hclk``
+     - fast
+     - 0.1.4
+     - 0.403
+     - 0.486
+     - 0.623
+     - 0.221
+
+The port budgets count from these means, which differ from those of release 1.1 by less than
+5 ps. Without a driving cell at the clock ports every arrival is earlier by about 0.1 ns on
+``clk`` and 0.29 ns on ``hclk`` at the slow corner under either revision.
 
 Timing models
 ~~~~~~~~~~~~~

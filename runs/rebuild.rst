@@ -152,3 +152,15 @@ figures below, and its only failing item is the record's count of excepted endpo
 Not checked: the second machine's logs and databases were not read here, only the figures
 above; no Intel machine was available to repeat its run, so the cause on that machine is not
 known; whether the next stages would meet again after an equal global route was not tried.
+
+A third machine
+---------------
+
+The flow of release 1.1 (commit ec0f582) was run again by ``make final`` and ``make eco`` on a
+third machine, an AMD EPYC with 15 cores, at 8 threads (run record ECO for the kit's
+standard-cell Liberty). Its ``3_5_place_dp`` and ``4_cts`` DEFs equal the release's
+(ff3f979f... and 08d860fd...). Its ``5_1_grt`` is b007fa6ca13bdb9962336cac24492ec0, which is
+neither the release's nor the second machine's, and its released variant's final DEF is
+66dd809bb030d4cd8542dfd70f1c9aba. The base ECO read -0.42 and -0.27 ns of setup at its two
+rounds. Under the flow's Liberty that variant has +0.108 ns of setup and +0.050 ns of hold,
+and its record figures were not compared. The cause was not looked for on this machine.

@@ -524,3 +524,23 @@ Runs
      - 0 (DRC deck)
      - 1,531,849
      - release_1_1.rst
+   * - third machine (AMD EPYC): released variant rebuilt, timed with both Liberty revisions
+     - ec0f582 flow, 437e6dc analysis
+     - GDS of the released variant; first differs from the release at global route
+     - -0.016 (0.1.4), +0.108 (0.1.3), func, slow
+     -
+     - +0.024 (0.1.4), +0.050 (0.1.3)
+     -
+     - 0 (router)
+     -
+     - kitlib_eco.rst
+   * - kit-library ECO on that database, both sign-off configurations
+     - 997acc2 ECO, 437e6dc sign-off
+     - GDS, SIGNOFF PASS under 0.1.3 (29 groups) and 0.1.4 (30 groups), own checks pass under both
+     - +0.104 (0.1.4), +0.137 (0.1.3), func, slow
+     - 0.00
+     - +0.051 (0.1.4), +0.070 (0.1.3)
+     - 0
+     - 0 (DRC deck)
+     - 1,532,083
+     - kitlib_eco.rst

@@ -14,16 +14,17 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **signed off** on this machine: one `make signoff` of commit
-63d3d19 on a clean checkout, in one piece with no step by hand, gave SIGNOFF
-PASS (28 groups) from the sign-off command, and every one of the project's own
-checks passed in the same run (runs/balanced_run.rst). That database is
-release 1.0, and the figures below are from it; `runs/signoff.csv` holds them.
-Release 1.1, one clean `make signoff` of commit 722965f, rebuilt the same
-database (final DEF equal byte for byte), gave SIGNOFF PASS with every own
-check passing and built the views (runs/release_1_1.rst). The current commit
-differs from 722965f only in the supply feed analysis, which `make signoff`
-does not run, and in documents and run records. The part that depends on the
+The block is **signed off** with the flow's Liberty on the release machine:
+one `make signoff` of commit 63d3d19 on a clean checkout, in one piece with no
+step by hand, gave SIGNOFF PASS (28 groups) from the sign-off command, and
+every one of the project's own checks passed in the same run
+(runs/balanced_run.rst). That database is release 1.0, and the second table
+below is from it. Release 1.1, one clean `make signoff` of commit 722965f,
+rebuilt the same database (final DEF equal byte for byte), gave SIGNOFF PASS
+with every own check passing and built the views (runs/release_1_1.rst). Since
+437e6dc, `make signoff` also runs the kit-library ECO below, and both sign-off
+configurations judge its variant; `runs/signoff.csv` now holds the figures of
+the kit ECO run under each configuration. The part that depends on the
 machine is the global-route stage: a clean `make signoff` of d9a9fd9 on a
 second machine (Intel Xeon, 8 threads) built another routed database from the
 same clock tree database, passed every check and every own check there (setup
@@ -31,6 +32,30 @@ same clock tree database, passed every check and every own check there (setup
 record, on 3,381 excepted endpoints against the recorded 3,362, by inference
 from the release database antenna diode pins on reset and input nets
 (runs/rebuild.rst). The release stays the database of the named run.
+
+The kit's own standard-cell Liberty (`libs.ref`, revision 0.1.4) has capacitance
+ranges that the flow's copy (0.1.3) lacks, and under it the released database
+misses setup by 0.008 ns. `make eco-kitlib` is a timing ECO on the released
+variant that sizes drivers up in place and adds delay cells, timed with 0.1.4,
+and leaves every cell of the release where it stands (runs/kitlib_eco.rst). It
+was run on a third machine (AMD EPYC), whose rebuild of the released variant
+differs from the release at global route like the second machine's, in a
+working checkout stage by stage (ECO of 997acc2, sign-off configuration of
+437e6dc): 16 cells added, 7 resized, none moved, 85 nets rerouted. On that database
+`signoff/upa.toml` (0.1.3) and `signoff/upa_kitlib.toml` (0.1.4, the kit's
+three corners, with the frozen check and the ECO's goals) both gave SIGNOFF
+PASS, and every own check passed under both revisions. Release 1.2, a clean
+`make signoff` of one commit with `--release` under both configurations, has
+not been made.
+
+| target (kit ECO run) | required | Liberty 0.1.3 | Liberty 0.1.4 | source |
+|---|---|---|---|---|
+| setup, slow corner | at least 0 | +0.137 ns | +0.104 ns | sign-off slack |
+| hold, fast corner | at least 0 | +0.070 ns | +0.051 ns | sign-off slack |
+| clock insertion delay and skew | at most 2.7 ns and 0.6 ns | 1.973 ns and 0.365 ns | 1.995 ns and 0.409 ns | `make check-clock` |
+| stage balance | within 1.0 ns | 0.702 ns | 0.703 ns | `make check-balance` |
+| power | | 153.5 mW | 155.8 mW | sign-off power |
+| sign-off | SIGNOFF PASS | PASS, 29 groups | PASS, 30 groups | `signoff run` |
 
 RTL freeze is declared at commit 1c383b2, with the outline fixed so that
 cells and macros filled 54% of the core at 1.6:1: core 1470.24 x 2351.16 um,
@@ -44,7 +69,7 @@ stage balance was then closed in the flow, with a setup margin on the
 transform's boundary registers while placing and repairing (63d3d19,
 runs/stage_balance.rst).
 
-| target | required | clean run of 63d3d19 | source |
+| target (release 1.0) | required | clean run of 63d3d19 | source |
 |---|---|---|---|
 | sustained throughput | 102.4 Msps, no sample dropped | 102.41 Msps, 0 dropped | bench workload |
 | latency, last window sample to last minislot write | at most 2,112 slots, equal for every symbol | 2,088 for every symbol | `scripts/check_latency.py` |
@@ -78,7 +103,7 @@ Release 1.1 adds scan shift models, Liberty models corrected against flat timing
 extra DRC rules run once (no marker, runs/extra_drc.rst), the timing under the kit's newer
 Liberty revision and the IR drop with the chip's feed. The history of release 1.0 is in
 runs/releases.rst. The hand-off views are described in doc/integration.rst; `make views
-FLOW_VARIANT=base_eco` builds them from any routed database.
+FLOW_VARIANT=<variant>` builds them from any routed database.
 
 ## What is closed and what is open
 
@@ -100,13 +125,16 @@ Open:
 
 - a rebuild on another machine: the global-route stage gave another database
   on a second machine, whose sign-off failed the record's excepted endpoints
-  (3,381 against 3,362); the cause was not found (runs/rebuild.rst).
-- the kit's newer standard-cell Liberty (libs.ref revision 0.1.4): the released
-  database fails setup by 0.008 ns at the slow corner with it, against +0.115
-  ns with the flow's revision 0.1.3 that the block is signed off with
+  (3,381 against 3,362), and a third database on a third machine; the cause
+  was not found (runs/rebuild.rst, runs/kitlib_eco.rst).
+- release 1.2: the kit-library ECO closes this machine's rebuild under both
+  Liberty revisions, but no clean `make signoff` of one commit has run it, and
+  `--release` has not been run under either configuration. Release 1.1 itself
+  still misses setup by 0.008 ns under revision 0.1.4
   (runs/library_revision.rst).
-- the stage balance has 0.068 ns in hand after the ECO, whose hold repair
-  does not see the boundaries (runs/balanced_run.rst).
+- the stage balance of release 1.1 has 0.068 ns in hand, since its ECO's hold
+  repair does not see the boundaries (runs/balanced_run.rst); the kit-library
+  ECO keeps a floor at the boundaries and leaves 0.297 ns.
 - the cell count is more than twice the planned 33,000.
 
 ## Using it
@@ -126,11 +154,14 @@ with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and holds the placement to the floorplan targets.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make final`, `make eco`, `make check-clock`, `make check-balance`,
+`make final`, `make eco`, `make eco-kitlib` (the ECO for the kit's Liberty on
+the released variant), `make check-clock`, `make check-balance` (either with
+`UPA_STDCELL_LIB_DIR` set to another standard-cell Liberty directory),
 `make views` and `make views-compare` (hand-off views in functional and scan
 shift mode, and their check against the routed block, which fails on an arc
 outside the bounds given in doc/integration.rst), `make signoff` (the whole
-sign-off from a clean checkout, hours), `make stage-digests` (md5 of each
+sign-off from a clean checkout, hours: layout, both ECOs, both sign-off
+configurations, the own checks and the views of both revisions), `make stage-digests` (md5 of each
 stage's database, to compare rebuilds), `make extra-drc` (the kit's extra DRC
 rules, 40 minutes), `make library-revision` (the routed database under the
 kit's newer standard-cell Liberty), `make supply-feed` (IR drop fed only where
