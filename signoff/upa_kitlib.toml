@@ -6,6 +6,7 @@ include = ["signoff/upa.limits.toml", "signoff/upa_design.toml"]
 results = "build/flow/results/ihp-sg13g2/upa/kitlib"
 final = "6_final"
 kit_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+start_results = "build/flow/results/ihp-sg13g2/upa/base_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -28,7 +29,7 @@ role = "fast"
 lib = "$kit_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/upa/base_eco/6_final.odb"
+start = "$start_results/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a timing ECO for the kit's Liberty on the released database: sizes and buffers change, every cell of the release stays where it is"
 
