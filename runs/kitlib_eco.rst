@@ -325,6 +325,9 @@ variant's log folder, so the logs of the first were overwritten where they overl
 outputs are in separate folders. The measured insertion delay of each set is in the
 integration notes (Views and corners).
 
+``.ci/run`` on a clean checkout of 437e6dc with an empty ``HOME`` passed in 1,710 s, with the
+machine loaded by the sign-off runs and the views.
+
 Not checked
 -----------
 
