@@ -325,6 +325,12 @@ variant's log folder, so the logs of the first were overwritten where they overl
 outputs are in separate folders. The measured insertion delay of each set is in the
 integration notes (Views and corners).
 
+``make library-revision`` on the ECO's variant, with the sign-off's extraction, gave the
+sign-off's worst slacks under both revisions to the last of six decimals (setup +0.137161 and
++0.103556 ns in functional mode at the slow corner). Its hundred worst setup paths under 0.1.4
+now start at +0.1036 ns, and each still loses 0.112 ns on average against 0.1.3: the ECO
+repaired the paths that fell below the margins, not the revision's spread.
+
 ``.ci/run`` on a clean checkout of 437e6dc with an empty ``HOME`` passed in 1,710 s, with the
 machine loaded by the sign-off runs and the views.
 
