@@ -331,6 +331,13 @@ sign-off's worst slacks under both revisions to the last of six decimals (setup 
 now start at +0.1036 ns, and each still loses 0.112 ns on average against 0.1.3: the ECO
 repaired the paths that fell below the margins, not the revision's spread.
 
+The release bars were then tried on the same variant from a checkout of 81968aa under
+``/work``, with ``results`` (and, for the kit configuration, ``start_results``) set to this
+build and an output folder of each own. This is a check of the database, not release 1.2::
+
+    SIGNOFF PASS upa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS upa_kitlib: 31 passed; not applicable: rebuilt, levels, faults
+
 ``.ci/run`` on a clean checkout of 437e6dc with an empty ``HOME`` passed in 1,710 s, with the
 machine loaded by the sign-off runs and the views.
 

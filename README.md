@@ -44,7 +44,8 @@ working checkout stage by stage (ECO of 997acc2, sign-off configuration of
 437e6dc): 16 cells added, 7 resized, none moved, 85 nets rerouted. On that database
 `signoff/upa.toml` (0.1.3) and `signoff/upa_kitlib.toml` (0.1.4, the kit's
 three corners, with the frozen check and the ECO's goals) both gave SIGNOFF
-PASS, and every own check passed under both revisions. Release 1.2, a clean
+PASS, every own check passed under both revisions, and `--release` passed
+under both on that database. Release 1.2, a clean
 `make signoff` of one commit with `--release` under both configurations, has
 not been made.
 
