@@ -66,6 +66,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [upa_cell_state $inst]
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+# signal nets of the start database without wires, so that the count of nets routed again
+# leaves them out
+proc upa_bare_nets {block} {
+  set bare {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      dict set bare [$net getName] 1
+    }
+  }
+  return $bare
+}
+set start_bare [upa_bare_nets $block]
 
 # worst setup slack at each transform unit's boundary, as make check-balance reads it
 source [file join [file dirname [info script]] .. scripts stage_boundary.tcl]
@@ -290,7 +302,16 @@ foreach inst [$block getInsts] {
     dict incr kinds [[$inst getMaster] getName]
   }
 }
-puts "eco_kitlib round $round: $added cells added ($kinds), $resized resized, $unrouted nets unrouted"
+# every signal net without wires now is routed again, whether this stage took its wires off,
+# the repair did (it does so on the nets that it changes) or it is new
+set rerouted 0
+dict for {name _} [upa_bare_nets $block] {
+  if {![dict exists $start_bare $name]} {
+    incr rerouted
+  }
+}
+puts "eco_kitlib round $round: $added cells added ($kinds), $resized resized,\
+  $rerouted nets to route again ($unrouted of them unrouted by this stage)"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_kitlib_drc.rpt -or_seed 1 -verbose 1]

@@ -61,6 +61,10 @@ scan-sim:
 # abstract; then the abstract's check, the constraints by mode with their check, and the clock
 # insertion delay
 VIEWS_DIR ?= $(FLOW_WORK)/views
+# each model set keeps its logs apart, in a folder named after its own, so that the sets of two
+# Liberty revisions made from one variant do not overwrite each other's logs
+VIEWS_LOGS = $(FLOW_LOGS)/$(notdir $(VIEWS_DIR))
+VIEWS_ORFS = $(ORFS) LOG_DIR=$(VIEWS_LOGS)
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
 VIEWS_CONDITIONS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -69,23 +73,23 @@ VIEWS_CONDITIONS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 VIEWS_STDCELL = $(or $(UPA_STDCELL_LIB_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2/lib)/sg13g2_stdcell
 .PHONY: views
 views:
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR) $(FLOW_LOGS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode CORNERS=$$corner \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode CORNERS=$$corner \
 	    UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_VIEWS_MODE=$$mode || exit 1; \
 	done; done
 	set -o pipefail; openroad -python -no_splash -exit $(UPA_ROOT)/scripts/check_lef.py \
-	  --odb $(FLOW_RESULTS)/6_final.odb --lef $(VIEWS_DIR)/upa.lef | tee $(FLOW_LOGS)/views_lef.log
+	  --odb $(FLOW_RESULTS)/6_final.odb --lef $(VIEWS_DIR)/upa.lef | tee $(VIEWS_LOGS)/views_lef.log
 	for mode in $(VIEWS_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 	    CORNERS="$(VIEWS_CORNERS)" UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_VIEWS_MODE=$$mode || exit 1; \
-	  UPA_VIEWS_SDC_CHECK=1 $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl \
+	  UPA_VIEWS_SDC_CHECK=1 $(VIEWS_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/flow/views_sdc.tcl \
 	    RUN_LOG_NAME_STEM=views_sdc_check_$$mode CORNERS="$(VIEWS_CORNERS)" UPA_VIEWS_DIR=$(VIEWS_DIR) \
 	    UPA_VIEWS_MODE=$$mode || exit 1; \
 	done
 	for corner in $(VIEWS_CORNERS); do for drive in sdc ideal; do \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/insertion_delay.tcl RUN_LOG_NAME_STEM=views_insertion_$${corner}_$$drive \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/insertion_delay.tcl RUN_LOG_NAME_STEM=views_insertion_$${corner}_$$drive \
 	    CORNERS=$$corner UPA_VIEWS_DIR=$(VIEWS_DIR) UPA_INSERTION_DRIVE=$$drive || exit 1; \
 	done; done
 	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/insertion_delay_$(corner)_sdc.txt \
@@ -102,13 +106,13 @@ views-guard:
 	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
 	  conditions=$$(echo $(VIEWS_CONDITIONS) | tr ' ' '\n' | sed -n "s/^$$corner://p"); \
 	  name=upa_$$([ $$mode = shift ] && echo shift_)$$conditions; \
-	  $(ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=views_flat_$${corner}_$$mode \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(UPA_ROOT)/scripts/compare_views.tcl RUN_LOG_NAME_STEM=views_flat_$${corner}_$$mode \
 	    CORNERS=$$corner UPA_COMPARE_CORNER=$$corner UPA_COMPARE_MODE=$$mode UPA_COMPARE_SIDE=flat \
 	    UPA_VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	  UPA_COMPARE_CORNER=$$corner UPA_COMPARE_MODE=$$mode UPA_COMPARE_SIDE=raw UPA_VIEWS_DIR=$(VIEWS_DIR) \
 	    UPA_COMPARE_LIB=$(VIEWS_DIR)/compare/$$name.raw.lib UPA_STDCELL_LIB=$(VIEWS_STDCELL)_$$conditions.lib \
 	    sta -no_splash -threads 1 -exit $(UPA_ROOT)/scripts/compare_views.tcl \
-	    > $(FLOW_LOGS)/views_raw_$${corner}_$$mode.log 2>&1 || { tail $(FLOW_LOGS)/views_raw_$${corner}_$$mode.log; exit 1; }; \
+	    > $(VIEWS_LOGS)/views_raw_$${corner}_$$mode.log 2>&1 || { tail $(VIEWS_LOGS)/views_raw_$${corner}_$$mode.log; exit 1; }; \
 	  python3 $(UPA_ROOT)/scripts/views_guard.py $(VIEWS_DIR)/compare/$$name.raw.lib \
 	    $(VIEWS_DIR)/$$name.lib $(VIEWS_DIR)/$${name}_early.lib \
 	    --flat $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_ideal.tsv $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_sdc.tsv \
@@ -129,7 +133,7 @@ views-compare:
 	    UPA_COMPARE_LIB=$(VIEWS_DIR)/$$name.lib UPA_COMPARE_EARLY_LIB=$(VIEWS_DIR)/$${name}_early.lib \
 	    UPA_STDCELL_LIB=$(VIEWS_STDCELL)_$$conditions.lib \
 	    sta -no_splash -threads 1 -exit $(UPA_ROOT)/scripts/compare_views.tcl \
-	    > $(FLOW_LOGS)/views_compare_$${corner}_$$mode.log 2>&1 || { tail $(FLOW_LOGS)/views_compare_$${corner}_$$mode.log; exit 1; }; \
+	    > $(VIEWS_LOGS)/views_compare_$${corner}_$$mode.log 2>&1 || { tail $(VIEWS_LOGS)/views_compare_$${corner}_$$mode.log; exit 1; }; \
 	done; done
 	set -o pipefail; python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) | tee $(VIEWS_DIR)/compare.rst
 
