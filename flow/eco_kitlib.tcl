@@ -204,7 +204,8 @@ proc upa_fits {index inst} {
 }
 
 # The loss under the kit's revision is in cell delays behind loads whose upper capacitance
-# bounds add up, so the repair sizes drivers up and splits or buffers their nets. Smaller sizes,
+# bounds add up, so the repair sizes drivers up and splits their loads (flow.mk gives the moves;
+# rebuffering is left out there). Smaller sizes,
 # pin swaps, clones and buffer removal are left out, and a larger cell that does not fit where
 # it stands goes back to its old size, is held, and the next pass repairs round it.
 set held {}

@@ -197,7 +197,12 @@ KITLIB_ORFS = $(ORFS) FLOW_VARIANT=$(KITLIB_VARIANT) UPA_STDCELL_LIB_DIR=$(KITLI
 KITLIB_SETUP_MARGIN ?= 0.1
 KITLIB_HOLD_MARGIN ?= 0.05
 KITLIB_SPREAD ?= 0.85
-KITLIB_SEQUENCE ?= sizeup,split,buffer
+# No rebuffering: on a routed database the resizer builds the rebuffered net's tree from the
+# global routes that the guides give back, and for some nets cannot (RSZ-0074 on a three-pin
+# net of u_stage3 in the clean run of 578c0f6; a segmentation fault in
+# GlobalRouter::getPinGridPositions when the incremental route was not started). Sizing up and
+# load splitting do not rebuild the net's tree.
+KITLIB_SEQUENCE ?= sizeup,split
 .PHONY: eco-kitlib
 eco-kitlib:
 	rm -rf $(KITLIB_RESULTS) $(KITLIB_LOGS)
