@@ -544,3 +544,23 @@ Runs
      - 0 (DRC deck)
      - 1,532,083
      - kitlib_eco.rst
+   * - release 1.2, first clean run (stopped)
+     - 578c0f6
+     - base ECO's GDS; stopped in the kit-library ECO, round 1 (RSZ-0074 in rebuffering); first differs from the release at global route
+     - +0.112 (0.1.3), -0.015 (0.1.4), func, slow, before the kit ECO (sign-off timing alone)
+     -
+     - +0.049 (0.1.3), +0.023 (0.1.4)
+     -
+     - 0 (router)
+     -
+     - release_1_2_first_run.rst
+   * - kit-library ECO without rebuffering, trial on that run's database
+     - 2589082 setting on 578c0f6
+     - both rounds routed with 0 violations, 18 cells added, 9 resized; final report and GDS not yet written at the record, no sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2_first_run.rst

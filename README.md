@@ -47,7 +47,10 @@ three corners, with the frozen check and the ECO's goals) both gave SIGNOFF
 PASS, every own check passed under both revisions, and `--release` passed
 under both on that database. Release 1.2, a clean
 `make signoff` of one commit with `--release` under both configurations, has
-not been made.
+not been made: the first clean run, of 578c0f6, stopped in the kit-library
+ECO, whose rebuffering could not build a net's tree from the routed
+database's global routes (RSZ-0074). Since 2589082 the ECO sizes up and
+splits loads without rebuffering (runs/release_1_2_first_run.rst).
 
 | target (kit ECO run) | required | Liberty 0.1.3 | Liberty 0.1.4 | source |
 |---|---|---|---|---|
@@ -126,13 +129,18 @@ Open:
 
 - a rebuild on another machine: the global-route stage gave another database
   on a second machine, whose sign-off failed the record's excepted endpoints
-  (3,381 against 3,362), and a third database on a third machine; the cause
-  was not found (runs/rebuild.rst, runs/kitlib_eco.rst).
+  (3,381 against 3,362), a third database on a third machine, and a fourth
+  in the first clean run of release 1.2 on a machine of the same kind
+  (`5_1_grt` 9b3e2cd1..., every stage before it equal to the release's);
+  the cause was not found (runs/rebuild.rst, runs/kitlib_eco.rst,
+  runs/release_1_2_first_run.rst).
 - release 1.2: the kit-library ECO closes this machine's rebuild under both
-  Liberty revisions, but no clean `make signoff` of one commit has run it, and
-  `--release` has not been run under either configuration. Release 1.1 itself
-  still misses setup by 0.008 ns under revision 0.1.4
-  (runs/library_revision.rst).
+  Liberty revisions, but no clean `make signoff` of one commit has run it to
+  the end, and `--release` has not been run from such a run. The first clean
+  run (578c0f6) stopped in the ECO's rebuffering (RSZ-0074); the ECO without
+  rebuffering (2589082) repaired and routed that run's database with no violation in
+  a scratch checkout, and the sign-off has not judged the result. Release 1.1 itself still misses setup by 0.008 ns under revision
+  0.1.4 (runs/library_revision.rst).
 - the stage balance of release 1.1 has 0.068 ns in hand, since its ECO's hold
   repair does not see the boundaries (runs/balanced_run.rst); the kit-library
   ECO keeps a floor at the boundaries and leaves 0.297 ns.
