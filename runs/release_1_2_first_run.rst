@@ -198,3 +198,19 @@ Release 1.2 was not made. The chain must run again, in one piece, from a clean c
 commit with the change: about four hours here, which no longer fitted after the trial. Neither
 sign-off configuration, the own checks, the views, ``--release`` nor the kit's extra DRC rules
 ran on this run's database, and ``runs/signoff.csv`` was not renewed.
+
+Addendum: the sign-off on the trial's result
+--------------------------------------------
+
+After the record above, both configurations were run on the trial's ``kitlib`` result from the
+scratch checkout, side by side, each with its own output folder and without ``--record``::
+
+    SIGNOFF FAIL upa (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL upa_kitlib (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    fail excepted_endpoints: 3380, recorded as 3362 (within 0.02)
+
+Every other group passed, frozen and goals included (18 cells added, 0 removed, 9 resized, 0
+moved, 90 nets rerouted, against the 66 and 6 nets that the ECO's rounds stated). Setup +0.124
+ns under 0.1.3 and +0.090 ns under 0.1.4, hold +0.068 and +0.051 ns. The record fails because
+``runs/signoff.csv`` holds the figures of the earlier rebuild; a clean run with ``--record``
+renews it. The own checks and views were not run on this result.
