@@ -17,6 +17,8 @@ module upa_async_fifo #(
 );
 
   logic [WIDTH-1:0]       storage [DEPTH];
+  logic                   storage_write;
+  logic [ADDRESS_WIDTH-1:0] storage_address;
 
   logic [ADDRESS_WIDTH:0] write_pointer;
   logic [ADDRESS_WIDTH:0] write_pointer_next;
@@ -44,9 +46,12 @@ module upa_async_fifo #(
 
   // an entry is written on the edge that advances the pointer, so it is
   // stable for the whole time the new pointer takes to cross
+  assign storage_write = write_push;
+  assign storage_address = write_pointer[ADDRESS_WIDTH-1:0];
+
   always_ff @(posedge write_clk) begin
-    if (write_push) begin
-      storage[write_pointer[ADDRESS_WIDTH-1:0]] <= write_data;
+    if (storage_write) begin
+      storage[storage_address] <= write_data;
     end
   end
 

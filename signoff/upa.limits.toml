@@ -70,6 +70,12 @@ modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# HRESETn is an AHB-Lite signal, released in step with hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
 [[timing.port]]
 name = "irq"
 modes = ["func"]
