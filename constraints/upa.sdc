@@ -145,15 +145,28 @@ if {$mode eq "flow"} {
 
 # resets: the bound counts from the port, not from the clock arrival
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_input_delay 0.0 -clock hclk [get_ports hresetn]
-# rst_n asserts at any time and is released through a synchronizer, so it is only bounded
+# rst_n asserts and releases at any time, and only the reset synchronizers sample it, so it is
+# only bounded
 set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to clk
+# rst_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts at any time, so its path to the registers is only bounded
-set_max_delay $bound -ignore_clock_latency -from [get_ports hresetn]
-# hresetn has no hold relation to hclk
-set_false_path -hold -from [get_ports hresetn]
+if {$mode ne "shift"} {
+    # hresetn is an AHB-Lite input and keeps the bus budget at the slave's registers. It also
+    # crosses to clk as data into the core side's reset synchronizer, a path bounded like every
+    # crossing, counted after the port's own 9 ns.
+    set_input_delay {*}$fabric -max 9.0 [get_ports hresetn]
+    set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+    set_max_delay [expr {9.0 + $bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+    # the crossing to clk has no hold relation
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+} else {
+    # while the chains shift, the tester holds hresetn released and test_mode takes it straight to
+    # every clear, so it is only bounded
+    set_input_delay 0.0 -clock hclk [get_ports hresetn]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports hresetn]
+    # hresetn does not change while the chains shift, so it has no hold relation
+    set_false_path -hold -from [get_ports hresetn]
+}
 
 # crossings: clk and hclk are asynchronous, and every crossing goes through a synchronizer or a
 # Gray-coded pointer, so its delay is only bounded, below one core period

@@ -32,21 +32,27 @@ module upa_async_fifo #(
   logic [ADDRESS_WIDTH:0] read_pointer_seen;
 
   // write side
+  always_comb begin
+    write_pointer[ADDRESS_WIDTH] = write_gray[ADDRESS_WIDTH];
+    for (int i = ADDRESS_WIDTH - 1; i >= 0; i--) begin
+      write_pointer[i] = write_pointer[i+1] ^ write_gray[i];
+    end
+  end
+
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_pointer <= '0;
       write_gray <= '0;
     end else if (write_push) begin
-      write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
 
-  // an entry is written on the edge that advances the pointer, so it is
-  // stable for the whole time the new pointer takes to cross
-  assign storage_write = write_push;
+  // the free word at the write pointer is written on every edge while there is room, and a push
+  // only publishes it. the storage write then never follows a push that a reset clears between
+  // edges, and an entry is still written on the edge that advances the pointer
+  assign storage_write = write_used != (ADDRESS_WIDTH + 1)'(DEPTH);
   assign storage_address = write_pointer[ADDRESS_WIDTH-1:0];
 
   always_ff @(posedge write_clk) begin

@@ -38,7 +38,6 @@ module upa_cdc (
 
   logic link_reset_n;
   logic hresetn_synced;
-  logic rst_n_synced;
   logic core_link_rst_n;
   logic fabric_link_rst_n;
   logic core_side_ready;
@@ -65,27 +64,27 @@ module upa_cdc (
   );
 
   // either reset clears both sides of both fifos, so neither side can keep a
-  // pointer that the other has lost. a side is cleared at once by its own
-  // domain's reset, and by the other domain's reset only on its own clock
-  // edge, so logic that keeps running never samples a link flop mid-clear
+  // pointer that the other has lost. each side is cleared on its own clock
+  // edge, so no storage write and no logic that keeps running sees a clear
+  // between edges. the core side goes with the core reset
   upa_sync u_core_link_reset (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (hresetn),
     .q     (hresetn_synced)
   );
 
-  upa_sync u_fabric_link_reset (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (rst_n),
-    .q     (rst_n_synced)
+  assign link_reset_n = rst_n & hresetn;
+
+  upa_reset_sync u_fabric_link_reset (
+    .clk        (hclk),
+    .rst_n      (link_reset_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (fabric_link_rst_n)
   );
 
   // scan clears the link straight from the ports
-  assign link_reset_n = rst_n & hresetn;
   assign core_link_rst_n = test_mode ? link_reset_n : hresetn_synced;
-  assign fabric_link_rst_n = test_mode ? link_reset_n : rst_n_synced;
 
   // core ready
   always_ff @(posedge clk or negedge core_link_rst_n) begin

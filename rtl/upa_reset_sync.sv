@@ -8,14 +8,11 @@ module upa_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // rst_n is sampled as data both ways, so the registers that this reset clears, and the SRAM
+  // controls decoded from them, change only after a clk edge
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // scan drives the reset straight from the port

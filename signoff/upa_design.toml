@@ -37,39 +37,18 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives e
 
 # resets
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_cdc.u_core_reset.stage*"]
-modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the core's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_cdc.u_core_link_reset.stage1", "u_cdc.u_core_link_reset.q"]
-modes = ["func"]
-reason = "rst_n also clears the core side's copy of hresetn at once, together with the core logic that reads it, and is released in step with the core reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_cdc.u_fabric_link_reset.stage1", "u_cdc.u_fabric_link_reset.q"]
-modes = ["func"]
-reason = "hresetn clears the fabric side's copy of rst_n at once, together with the slave that reads it, and is released in step with hclk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
-to = ["u_cdc.u_core_link_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
+to = ["u_cdc.u_core_reset.stage1", "u_cdc.u_core_link_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
 modes = ["func"]
-reason = "each side of the link takes the other domain's reset as data through a two-flop synchronizer, so the link state that the local logic reads changes only on the local clock edge"
+reason = "every reset that clears the core or a side of the link is sampled as data by a two-flop synchronizer on that side's clock, so it is asserted and released on a clock edge and no SRAM input or FIFO storage write changes between edges"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.posted_pending", "u_ahb.request_pending", "u_ahb.held_valid", "u_ahb.status_write", "u_ahb.enable_write", "u_ahb.irq_frame_done", "u_ahb.irq_overrun", "u_ahb.irq_done_page", "u_ahb.irq_enable", "u_ahb.irq"]
 modes = ["func"]
-reason = "the fabric releases hresetn in step with hclk, as AMBA requires, so the slave's own registers take it directly and only its assertion is asynchronous"
+reason = "the slave's own registers take hresetn directly. Its release is timed against hclk with the AHB-Lite budget (recovery and removal), and only its assertion is asynchronous."
 
 # synchronizers
 [[crossing]]
