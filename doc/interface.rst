@@ -68,7 +68,8 @@ AHB-Lite transfers
 
 Only 32-bit transfers (``ahb_hsize = 2``) to word-aligned addresses are
 accepted. Any other size, an unmapped address or a refused access gets the
-two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
+two-cycle ERROR response. A write to a read-only register gets ERROR. IDLE and
+BUSY transfers get a zero-wait OKAY.
 
 The AHB-Lite address-phase registers, ``ahb_hreadyout`` and ``ahb_hresp``
 are reset by ``hresetn`` directly, so a transfer in the first cycle after
@@ -81,6 +82,13 @@ responses. Writes to core registers are posted: they complete with OKAY as
 soon as the request FIFO takes them and are executed in order. Reads, and
 every write to a memory, wait for the core's response, which is OKAY or
 ERROR.
+
+When no earlier access waits, a posted write is executed at the fourth rising
+``clk`` edge after the ``hclk`` edge that completes it with OKAY, or at the
+fifth where the request FIFO's write pointer changes within the setup and hold
+window of its synchronizer's first flop. That is 3 to 5 ``clk`` cycles after
+the OKAY. A seed also waits for a tracker pass. A frame strobe that the input
+register captures on the executing edge or later reads the new value.
 
 Register map
 ------------
@@ -230,6 +238,8 @@ Where requests meet
      - The host access waits until the pass ends (about 70 cycles).
    * - seed write and tracker pass
      - The seed waits until the pass ends, then sets the offset.
+   * - ``OFFSET`` read and tracker pass
+     - Answered at once, with the offset before or after that modem's step.
    * - seed write and pilots of the same modem
      - The offset changes in the cycle the seed is executed. A pilot uses the
        offset present when it reaches the rotator. Seeds are for modems that
@@ -255,8 +265,10 @@ Where requests meet
      - A fabric register access is taken normally. A core access gets ERROR
        until ``CORE_READY`` is 1, which takes a few ``hclk`` cycles.
    * - first cycle after ``rst_n`` release
-     - A sample in the first slot after the core's synchronized release is
-       accepted. Core accesses get ERROR until ``CORE_READY`` is 1.
+     - The first sample accepted is the one captured at the third rising
+       ``clk`` edge after ``rst_n`` rises, or the fourth where the release
+       falls within the setup and hold window of the synchronizer's first
+       flop. Core accesses get ERROR until ``CORE_READY`` is 1.
 
 Interrupt
 ---------

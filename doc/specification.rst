@@ -205,9 +205,10 @@ The strobes are checked against the count and never move it:
   the next frame starts at the first frame strobe after it. A timing block
   that has reacquired therefore costs exactly the frames that overlap, and no
   frame is cut short, so every page that becomes live is released.
-* A frame strobe with ``ENABLE`` set and settings out of range (P outside 96
-  to 640, RP above P, K outside 6 to 36) starts no frame and sets
-  ``SETTING_ERROR``. With ``ENABLE`` clear the settings are not read.
+* A frame strobe while no frame is in progress, with ``ENABLE`` set and
+  settings out of range (P outside 96 to 640, RP above P, K outside 6 to 36),
+  starts no frame and sets ``SETTING_ERROR``. With ``ENABLE`` clear the
+  settings are not read.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -217,9 +218,9 @@ progress complete. The block keeps taking slots as empty input until that
 frame's results and interrupt are done, and then ``BUSY`` falls. Setting it
 again starts the next frame at the next frame strobe.
 
-A frame's last results need 2,112 more slots after its last sample (see
-Latency). Slots must keep arriving for them to appear; a stopped sample stream
-holds them.
+A frame's last results need at most 2,112 more slots after its last sample
+(see Latency). Slots must keep arriving for them to appear; a stopped sample
+stream holds them.
 
 Front end
 ---------
@@ -488,7 +489,11 @@ ED = 2W - 20 and SD = W - 10::
     slope term = rhe(dim, SD) if k_s >= 0, else rhe(-dim, SD)
 
 A remaining timing delay turns pilots above DC negative and pilots below DC
-positive, so a negative slope sum calls for a larger offset.
+positive, so a negative slope sum calls for a larger offset. This holds while
+``|k_s x e| < 1024`` for every pilot of the modem, e being the remaining delay
+in samples. Farther off, a term changes sign, so the host seeds each modem
+within ``1024 / max|k_s|`` samples of its delay. Otherwise the tracker can hold
+the modem off its delay or drive it away.
 
 Minislot accumulator
 --------------------
@@ -555,7 +560,8 @@ The modem table is a 512x32 two-port SRAM addressed by
      - burst found
    * - 1
      - 29:28
-     - step taken: 0 none, 1 offset increased, 2 offset decreased
+     - rule applied: 0 none, 1 F < -D, 2 F > D, also where S = 0 or the
+       limit leaves the offset unchanged
    * - 1
      - 11:0
      - ranging offset after the step, signed
@@ -574,9 +580,9 @@ sums of all earlier pilots of the frame.
 Tracker
 -------
 
-A modem's burst is found when one of the minislots that it owns ends the
-frame with a pilot power sum of at least T. The decision is made at each
-minislot's last write of the frame.
+A modem's burst is found when one of the allocated minislots that it owns
+ends the frame with a pilot power sum of at least T. The decision is made at
+each minislot's last write of the frame.
 
 After the frame's last bin, the tracker passes over the 64 modems in order.
 For each modem with pilots seen and a found burst, with slope sum F and offset
@@ -587,7 +593,7 @@ o::
     else   : o unchanged
 
 A modem without pilots or without a found burst keeps its offset. Field 1 is
-written for every modem, with the step taken and the offset after it. The
+written for every modem, with the rule applied and the offset after it. The
 new offsets apply from the next frame.
 
 The transform delivers no bin for at least P + 1 >= 97 slots after a
