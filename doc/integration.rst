@@ -548,14 +548,22 @@ edge. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
      - ``hclk``
      - 9.0 before the next edge
      - 0.0
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - none
      - 8.0 from the pin to the registers
      -
+   * - ``hresetn``
+     - ``hclk``
+     - 9.0 after the edge
+     - 0.0
    * - ``scan_in_*``, ``scan_out_*``
      - of the chain
      - 0.0, and bounded at 8.0; tied and unread in the application
      - 0.0
+
+The ``hresetn`` budget is checked as recovery and removal at every ``hclk`` register that it
+clears. Its path into the core side's reset synchronizer crosses to ``clk`` and is bounded at
+8.0 ns after the 9.0 ns, with no hold check.
 
 ``test_mode`` and ``scan_en`` are held low in the application and have no budget. In scan
 shift mode both clock ports carry 25 MHz, the scan ports have 16.0 ns on the clock of their
@@ -566,10 +574,13 @@ chain, and every functional port is bounded at 8.0 ns. The setup uncertainty is 
 Resets
 ------
 
-Each reset is asserted asynchronously. ``rst_n`` is released through a two-flop synchronizer on
-``clk``. ``hresetn`` must be released in step with ``hclk``, as AMBA requires. Either reset must
-be held low for at least 40 ns (two ``hclk`` cycles). The specification (Kakinada-UPA
-specification, Resets) gives the full behaviour.
+``rst_n`` can fall and rise at any time. Two-flop synchronizers sample it as data on ``clk`` and
+``hclk``, so it clears and releases the core and both sides of the link on clock edges, and
+``clk`` must run while it is low. ``hresetn`` is asserted asynchronously and must be released in
+step with ``hclk``, as AMBA requires, within the AHB-Lite input budget (Port budgets). It clears
+the AHB-Lite slave, the interrupt status and enable directly and the link through synchronizers.
+Either reset must be held low for at least 40 ns (two ``hclk`` cycles). The specification
+(Kakinada-UPA specification, Clocks and resets and Resets) gives the full behaviour.
 
 .. list-table:: One reset alone
    :header-rows: 1

@@ -21,7 +21,8 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - core reset, low active, asserted asynchronously
+     - core reset, low active, synchronized to ``clk``, which must run while
+       it is low
    * - ``hclk``
      - in
      -
@@ -254,9 +255,8 @@ Where requests meet
        ``hclk`` cycles in which ``CORE_READY`` is still 1 after the assertion.
        A write while ``CORE_READY`` is 0 gets ERROR.
    * - any core access and either reset
-     - Either reset clears both sides of both FIFOs. The side in the reset's
-       own domain is cleared at once and the other side on one of its own
-       clock edges, after a synchronizer. A waiting access gets ERROR, a
+     - Either reset clears both sides of both FIFOs, each side on an edge of
+       its own clock after a synchronizer. A waiting access gets ERROR, a
        response from before the reset is never returned, no request is
        executed twice, and core accesses get ERROR until ``CORE_READY`` is 1
        again. After ``hresetn`` alone, an access that the core had already

@@ -103,28 +103,40 @@ Clocks and resets
      - 25 MHz (40 ns)
      - every flop, in ``shift`` mode
 
-``rst_n`` resets the core. It is asserted asynchronously and released through
-a two-flop synchronizer on ``clk``. ``hresetn`` resets the fabric side. It is
-released in step with ``hclk`` as AMBA requires, so every register of the
-AHB-Lite slave, the interrupt status and enable take it directly, and a
-transfer in the first cycle after its release is taken.
+``rst_n`` resets the core. It can fall and rise at any time and is sampled as
+data by a two-flop synchronizer on ``clk``, which clears the core on the
+second rising ``clk`` edge after ``rst_n`` falls and releases it on the second
+after it rises, each one edge later where the change falls within the setup
+and hold window of the first flop. Every core register is cleared from that
+synchronizer, so no SRAM input changes except on a ``clk`` edge. ``clk`` must
+run while ``rst_n`` is low. ``hresetn`` resets the fabric side. It is released
+in step with ``hclk`` as AMBA requires, so every register of the AHB-Lite
+slave, the interrupt status and enable take it directly, and a transfer in the
+first cycle after its release is taken.
 
 The link between the domains (both FIFOs with their pointer synchronizers,
 ``CORE_READY``, the frame-done request and acknowledge, and the page-live
-event) has a core side on ``clk`` and a fabric side on ``hclk``, and either
-reset clears both sides. The reset of a side's own domain clears it
-asynchronously, because the logic that reads that side is reset at the same
-moment. The reset of the other domain reaches the side through a two-flop
-synchronizer on the side's clock, which the side's own reset clears. That side
-is therefore cleared on one of its clock edges, within three cycles of the
-assertion, and the logic that keeps running sees only clocked changes. The
-reset is sampled directly, while the registers it clears in the other domain
-change only after it, so the synchronized reset is never later than those
-changes through the link's own synchronizers. Each side is released through
-the same synchronizers. Either reset must be held low for at least 40 ns (two
-``hclk`` cycles) so that the other domain sees it. In ``test_mode`` the
-synchronizers of the resets are bypassed and both sides of the link are
-cleared straight from the ports.
+event) has a core side on ``clk`` and a fabric side on ``hclk``. Either reset
+clears both sides, each on an edge of its own clock, so the logic that keeps
+running sees only clocked changes. The core side is cleared with the core by
+``rst_n``, and by ``hresetn`` through a two-flop synchronizer on ``clk``,
+which the core reset clears. After ``rst_n`` it is released two ``clk`` edges
+after the core. The fabric side is cleared through a two-flop synchronizer on
+``hclk`` that samples ``rst_n`` and ``hresetn`` together. It is cleared on the
+second ``hclk`` edge after either reset falls and released on the second edge
+after both are high, with the same exception. The synchronizers sample the
+resets directly, while the link registers that a reset clears in one domain
+change only after that domain's synchronizer, so the other side is never
+cleared later than those changes reach it through the link's synchronizers.
+
+Each FIFO writes the word at its write pointer on every edge of its write
+clock while it is not full, and a push only advances the pointer. The storage
+write therefore depends only on registers of the write clock.
+
+Either reset must be held low for at least 40 ns (two ``hclk`` cycles) so
+that every synchronizer samples it. In ``test_mode`` the synchronizers of the
+resets are bypassed and both sides of the link are cleared straight from the
+ports.
 
 Sample slots
 ------------
@@ -139,8 +151,8 @@ the input register in a slot is ever dropped.
 
 Every register from the input register to the minislot write advances only in
 slots, so latency counts in accepted samples and is the same for every
-symbol. While ``rst_n`` is asserted, and until its release has been
-synchronized, no sample is accepted.
+symbol. No sample is accepted from the ``clk`` edge on which ``rst_n`` clears
+the core to the edge that releases it, both included.
 
 Frames and symbols
 ------------------
@@ -659,7 +671,7 @@ Resets
    * - ``rst_n`` alone
      - pipeline emptied, frame in progress lost, page state cleared (next
        frame uses page 0), offsets 0, core registers at reset values,
-       ``ENABLE`` clear, core side of the link cleared at once
+       ``ENABLE`` clear, core side of the link cleared with the core
      - fabric side of the link cleared on an ``hclk`` edge, a waiting access
        and every access that needs the core get ERROR until ``CORE_READY`` is
        1 again, interrupt status and enable kept
@@ -668,7 +680,7 @@ Resets
        access that the core has already taken is completed and its response
        dropped, frame-done events in the meantime are not reported
      - slave, interrupt status and enable at reset values, fabric side of the
-       link cleared at once
+       link cleared on an ``hclk`` edge
    * - both
      - as above
      - as above
