@@ -151,14 +151,10 @@ set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 if {$mode ne "shift"} {
-    # hresetn is an AHB-Lite input and keeps the bus budget at the slave's registers. It also
-    # crosses to clk as data into the core side's reset synchronizer, a path bounded like every
-    # crossing, counted after the port's own 9 ns.
+    # hresetn is an AHB-Lite input, so recovery and removal are timed at every hclk register
+    # that it clears
     set_input_delay {*}$fabric -max 9.0 [get_ports hresetn]
     set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
-    set_max_delay [expr {9.0 + $bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-    # the crossing to clk has no hold relation
-    set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 } else {
     # while the chains shift, the tester holds hresetn released and test_mode takes it straight to
     # every clear, so it is only bounded
@@ -166,6 +162,11 @@ if {$mode ne "shift"} {
     set_max_delay $bound -ignore_clock_latency -from [get_ports hresetn]
     # hresetn does not change while the chains shift, so it has no hold relation
     set_false_path -hold -from [get_ports hresetn]
+}
+if {$mode eq "flow"} {
+    # with test_mode free, hresetn also reaches the core side's clears through the scan bypass,
+    # a path that only the shift mode times
+    set_false_path -from [get_ports hresetn] -to [get_clocks clk]
 }
 
 # crossings: clk and hclk are asynchronous, and every crossing goes through a synchronizer or a

@@ -562,8 +562,7 @@ edge. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
      - 0.0
 
 The ``hresetn`` budget is checked as recovery and removal at every ``hclk`` register that it
-clears. Its path into the core side's reset synchronizer crosses to ``clk`` and is bounded at
-8.0 ns after the 9.0 ns, with no hold check.
+clears, and as setup and hold at the two registers that sample it.
 
 ``test_mode`` and ``scan_en`` are held low in the application and have no budget. In scan
 shift mode both clock ports carry 25 MHz, the scan ports have 16.0 ns on the clock of their
@@ -862,9 +861,11 @@ high, so neither pin has an arc. The models are valid only as they were compared
 * ``set_timing_derate -early 0.95 -late 1.05`` on cell and net delays, without ``-cell_check``,
   because the setup and hold constraints already carry the block's derates and the delay tables
   do not;
-* ``rst_n`` and ``hresetn`` bounded by ``set_max_delay 8.0 -ignore_clock_latency`` from the pin,
-  with no hold check. Their arcs hold the delay from the pin plus the recovery time without the
-  clock latency, so they mean nothing under a setup check against the clock. The functional
+* ``rst_n`` bounded by ``set_max_delay 8.0 -ignore_clock_latency`` from the pin, with no hold
+  check. Its arcs hold the delay from the pin plus the setup time without the clock latency, so
+  they mean nothing under a setup check against the clock. ``hresetn`` has the AHB-Lite budget
+  in the functional models, with setup, hold, recovery and removal arcs against ``hclk``, and
+  is bounded like ``rst_n`` in the shift models. The functional
   models' scan inputs and outputs, and the shift models' functional ports, are likewise only
   bounded at 8.0 ns, from the pin or to it, with the clock latency counted.
 

@@ -118,16 +118,15 @@ The link between the domains (both FIFOs with their pointer synchronizers,
 ``CORE_READY``, the frame-done request and acknowledge, and the page-live
 event) has a core side on ``clk`` and a fabric side on ``hclk``. Either reset
 clears both sides, each on an edge of its own clock, so the logic that keeps
-running sees only clocked changes. The core side is cleared with the core by
-``rst_n``, and by ``hresetn`` through a two-flop synchronizer on ``clk``,
-which the core reset clears. After ``rst_n`` it is released two ``clk`` edges
-after the core. The fabric side is cleared through a two-flop synchronizer on
-``hclk`` that samples ``rst_n`` and ``hresetn`` together. It is cleared on the
-second ``hclk`` edge after either reset falls and released on the second edge
-after both are high, with the same exception. The synchronizers sample the
-resets directly, while the link registers that a reset clears in one domain
-change only after that domain's synchronizer, so the other side is never
-cleared later than those changes reach it through the link's synchronizers.
+running sees only clocked changes. A two-flop synchronizer on ``hclk`` samples
+``rst_n`` and ``hresetn`` together, and the fabric side is cleared from a
+register after it, on the third ``hclk`` edge after either reset falls, and
+released on the third edge after both are high, with the same exception. The
+core side is cleared with the core by ``rst_n``. It also takes the
+synchronized reset from ``hclk`` through a two-flop synchronizer on ``clk``,
+which the core reset clears, one ``hclk`` edge before the fabric side is
+cleared. So a side is always cleared before the cleared pointers of the other
+side reach it.
 
 Each FIFO writes the word at its write pointer on every edge of its write
 clock while it is not full, and a push only advances the pointer. The storage

@@ -37,7 +37,9 @@ module upa_cdc (
 );
 
   logic link_reset_n;
-  logic hresetn_synced;
+  logic fabric_reset_synced;
+  logic fabric_reset_delayed;
+  logic link_reset_synced;
   logic core_link_rst_n;
   logic fabric_link_rst_n;
   logic core_side_ready;
@@ -67,24 +69,31 @@ module upa_cdc (
   // pointer that the other has lost. each side is cleared on its own clock
   // edge, so no storage write and no logic that keeps running sees a clear
   // between edges. the core side goes with the core reset
-  upa_sync u_core_link_reset (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (hresetn),
-    .q     (hresetn_synced)
-  );
-
   assign link_reset_n = rst_n & hresetn;
 
   upa_reset_sync u_fabric_link_reset (
     .clk        (hclk),
     .rst_n      (link_reset_n),
     .test_mode  (test_mode),
-    .rst_n_sync (fabric_link_rst_n)
+    .rst_n_sync (fabric_reset_synced)
   );
 
+  upa_sync u_core_link_reset (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (fabric_reset_synced),
+    .q     (link_reset_synced)
+  );
+
+  // the fabric side is cleared one hclk edge after the reset leaves for the
+  // core side, so the core side is cleared before the cleared pointers cross
+  always_ff @(posedge hclk) begin
+    fabric_reset_delayed <= fabric_reset_synced;
+  end
+
   // scan clears the link straight from the ports
-  assign core_link_rst_n = test_mode ? link_reset_n : hresetn_synced;
+  assign core_link_rst_n = test_mode ? link_reset_n : link_reset_synced;
+  assign fabric_link_rst_n = test_mode ? link_reset_n : fabric_reset_delayed;
 
   // core ready
   always_ff @(posedge clk or negedge core_link_rst_n) begin

@@ -39,9 +39,16 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives e
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
-to = ["u_cdc.u_core_reset.stage1", "u_cdc.u_core_link_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
+to = ["u_cdc.u_core_reset.stage1", "u_cdc.u_fabric_link_reset.stage1"]
 modes = ["func"]
-reason = "every reset that clears the core or a side of the link is sampled as data by a two-flop synchronizer on that side's clock, so it is asserted and released on a clock edge and no SRAM input or FIFO storage write changes between edges"
+reason = "the resets that clear the core and the link are sampled as data by two-flop synchronizers, so they are asserted and released on a clock edge and no SRAM input or FIFO storage write changes between edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_fabric_link_reset.stage2"]
+to = ["u_cdc.u_core_link_reset.stage1"]
+modes = ["func"]
+reason = "the core side of the link takes the fabric side's synchronized reset through a two-flop synchronizer, one hclk edge before the fabric side is cleared"
 
 [[crossing]]
 scheme = "other"
@@ -53,8 +60,8 @@ reason = "the slave's own registers take hresetn directly. Its release is timed 
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.u_request_fifo.write_gray", "u_cdc.u_request_fifo.read_gray", "u_cdc.u_response_fifo.write_gray"]
-reason = "FIFO pointers cross in Gray code, one bit changing per push or pop. The response FIFO's read pointer does not cross because its write side never checks for space."
+from = ["u_cdc.u_request_fifo.write_gray", "u_cdc.u_request_fifo.read_gray", "u_cdc.u_response_fifo.write_gray", "u_cdc.u_response_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing per push or pop"
 
 [[crossing]]
 scheme = "synchroniser"
