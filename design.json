@@ -49,7 +49,8 @@
       "+test=fabric_reset",
       "+test=enable",
       "+test=strobes",
-      "+test=irregular"
+      "+test=irregular",
+      "+test=reset_pins"
     ]
   },
   "spec": "doc/specification.rst",

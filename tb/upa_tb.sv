@@ -36,6 +36,8 @@ module upa_tb;
   localparam int OP_PAGE_START = 20;
   localparam int OP_PAGE_STOP = 21;
   localparam int OP_TEST_MODE = 22;
+  localparam int OP_CORE_RESET_AT = 23;
+  localparam int OP_FABRIC_RESET_AT = 24;
 
   // expected responses
   localparam logic [2:0] OKAY = 3'd0;
@@ -51,6 +53,7 @@ module upa_tb;
     logic [2:0]  code;
     logic        read;
     logic [31:0] data;
+    logic [31:0] other;
     logic [31:0] mask;
   } expect_t;
 
@@ -118,6 +121,7 @@ module upa_tb;
   logic [31:0] command_b[$];
   logic [31:0] command_c[$];
   logic [31:0] command_d[$];
+  logic [31:0] command_other[$];
   logic [2:0]  command_code[$];
   string       command_text[$];
 
@@ -149,6 +153,7 @@ module upa_tb;
   int          page_reads = 0;
   bit          page_open = 1'b0;
   int          page_fetches = 0;
+  int          fabric_resets = 0;
 
   upa dut (
     .clk           (clk),
@@ -199,6 +204,156 @@ module upa_tb;
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata)
   );
+
+`ifdef UPA_TB_PROBES
+  // White-box probes, compiled only with +define+UPA_TB_PROBES: they name signals inside dut,
+  // which the sign-off bench must not do (its netlist runs have no such names). Every enable,
+  // write enable, address, mask and data pin of each of the eight SRAM macros may change only in
+  // the time step of a rising edge of that macro's own clock pin, and so may the storage write
+  // enable and address of both link fifos, on their write clocks. The word written into a fifo is
+  // judged only at an edge with storage_write set: it must not have moved between edges since
+  // the previous one.
+  bit pins_armed = 1'b0;
+  int pin_failures = 0;
+
+  int pin_changes[string];
+
+  // each signal is named at its first bad change, and counted after that
+  function automatic void pin_fail(string pin, realtime last_rise, string clock);
+    if (pin_changes.exists(pin)) begin
+      pin_changes[pin]++;
+      return;
+    end
+    pin_changes[pin] = 1;
+    pin_failures++;
+    failures++;
+    $display("BENCH FAIL %0t, %s: dut.%s changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)", $time,
+             test_name, pin, $realtime, clock, last_rise);
+  endfunction
+
+  `define UPA_TB_WATCH(CLOCK, CLOCK_NAME, PIN, NAME) \
+    always @(PIN) if (pins_armed && $realtime != CLOCK) pin_fail(NAME, CLOCK, CLOCK_NAME);
+  // u_frontend.u_window_ram.gen_256x64.u_macro
+  realtime rise_0 = -1.0;
+  always @(posedge dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK) rise_0 = $realtime;
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_MEN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_MEN")
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_WEN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_WEN")
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_REN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_REN")
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_ADDR, "u_frontend.u_window_ram.gen_256x64.u_macro.A_ADDR")
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_DIN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_DIN")
+  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_BM, "u_frontend.u_window_ram.gen_256x64.u_macro.A_BM")
+  // u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
+  // generate blocks of one name (gen_delay), so its enable and data sources are watched
+  realtime rise_1 = -1.0;
+  always @(posedge dut.u_fft.u_stage1.clk) rise_1 = $realtime;
+  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.slot, "u_fft.u_stage1.slot (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
+  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.write_re, "u_fft.u_stage1.write_re (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
+  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.write_im, "u_fft.u_stage1.write_im (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
+  // u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
+  // generate blocks of one name (gen_delay), so its enable and data sources are watched
+  realtime rise_2 = -1.0;
+  always @(posedge dut.u_fft.u_stage2.clk) rise_2 = $realtime;
+  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.slot, "u_fft.u_stage2.slot (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
+  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.write_re, "u_fft.u_stage2.write_re (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
+  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.write_im, "u_fft.u_stage2.write_im (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
+  // u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
+  // generate blocks of one name (gen_delay), so its enable and data sources are watched
+  realtime rise_3 = -1.0;
+  always @(posedge dut.u_fft.u_stage4.clk) rise_3 = $realtime;
+  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.slot, "u_fft.u_stage4.slot (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
+  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.write_re, "u_fft.u_stage4.write_re (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
+  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.write_im, "u_fft.u_stage4.write_im (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
+  // u_minislot_acc.u_bank0.gen_256x64.u_macro
+  realtime rise_4 = -1.0;
+  always @(posedge dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK) rise_4 = $realtime;
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_MEN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_MEN")
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_WEN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_WEN")
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_REN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_REN")
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_ADDR, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_ADDR")
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_DIN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_DIN")
+  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_BM, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_BM")
+  // u_minislot_acc.u_bank1.gen_256x64.u_macro
+  realtime rise_5 = -1.0;
+  always @(posedge dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK) rise_5 = $realtime;
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_MEN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_MEN")
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_WEN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_WEN")
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_REN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_REN")
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_ADDR, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_ADDR")
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_DIN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_DIN")
+  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_BM, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_BM")
+  // u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro: as above
+  realtime rise_6 = -1.0;
+  always @(posedge dut.u_fft.u_stage3.clk) rise_6 = $realtime;
+  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.slot, "u_fft.u_stage3.slot (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
+  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.write_re, "u_fft.u_stage3.write_re (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
+  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.write_im, "u_fft.u_stage3.write_im (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
+  // u_modem_acc.u_table_ram.gen_512x32.u_macro, port A
+  realtime rise_8 = -1.0;
+  always @(posedge dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK) rise_8 = $realtime;
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_MEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_MEN")
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_WEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_WEN")
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_REN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_REN")
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_ADDR, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_ADDR")
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_DIN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_DIN")
+  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_BM, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_BM")
+  // u_modem_acc.u_table_ram.gen_512x32.u_macro, port B
+  realtime rise_9 = -1.0;
+  always @(posedge dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK) rise_9 = $realtime;
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_MEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_MEN")
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_WEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_WEN")
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_REN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_REN")
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_ADDR, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_ADDR")
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_DIN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_DIN")
+  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_BM, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_BM")
+  // u_cdc.u_request_fifo, written on hclk
+  realtime rise_10 = -1.0;
+  always @(posedge dut.u_cdc.u_request_fifo.write_clk) rise_10 = $realtime;
+  `UPA_TB_WATCH(rise_10, "hclk", dut.u_cdc.u_request_fifo.storage_write, "u_cdc.u_request_fifo.storage_write")
+  `UPA_TB_WATCH(rise_10, "hclk", dut.u_cdc.u_request_fifo.storage_address, "u_cdc.u_request_fifo.storage_address")
+  bit data_moved_10 = 1'b0;
+  realtime data_moved_at_10 = 0.0;
+  always @(dut.u_cdc.u_request_fifo.write_data)
+    if ($realtime != rise_10) begin
+      data_moved_10 = 1'b1;
+      data_moved_at_10 = $realtime;
+    end
+  always @(posedge dut.u_cdc.u_request_fifo.write_clk) begin
+    if (pins_armed && data_moved_10 && dut.u_cdc.u_request_fifo.storage_write)
+      pin_fail("u_cdc.u_request_fifo.write_data (written at this edge)", data_moved_at_10, "hclk");
+    data_moved_10 = 1'b0;
+  end
+  // u_cdc.u_response_fifo, written on clk
+  realtime rise_11 = -1.0;
+  always @(posedge dut.u_cdc.u_response_fifo.write_clk) rise_11 = $realtime;
+  `UPA_TB_WATCH(rise_11, "clk", dut.u_cdc.u_response_fifo.storage_write, "u_cdc.u_response_fifo.storage_write")
+  `UPA_TB_WATCH(rise_11, "clk", dut.u_cdc.u_response_fifo.storage_address, "u_cdc.u_response_fifo.storage_address")
+  bit data_moved_11 = 1'b0;
+  realtime data_moved_at_11 = 0.0;
+  always @(dut.u_cdc.u_response_fifo.write_data)
+    if ($realtime != rise_11) begin
+      data_moved_11 = 1'b1;
+      data_moved_at_11 = $realtime;
+    end
+  always @(posedge dut.u_cdc.u_response_fifo.write_clk) begin
+    if (pins_armed && data_moved_11 && dut.u_cdc.u_response_fifo.storage_write)
+      pin_fail("u_cdc.u_response_fifo.write_data (written at this edge)", data_moved_at_11, "clk");
+    data_moved_11 = 1'b0;
+  end
+  `undef UPA_TB_WATCH
+
+  final if (pin_failures != 0) begin
+    foreach (pin_changes[pin]) $display("PIN %s: %0d bad changes", pin, pin_changes[pin]);
+  end
+
+  // armed once the first reset is over, for the whole host script
+  initial begin : arm_pins
+    wait (case_loaded);
+    wait (!rst_n);
+    wait (rst_n && hresetn);
+    repeat (2) @(posedge hclk);
+    pins_armed = 1'b1;
+  end
+`endif
 
   // clocks
   initial begin : core_clock
@@ -262,6 +417,7 @@ module upa_tb;
     command_b.push_back(b);
     command_c.push_back(c);
     command_d.push_back(d);
+    command_other.push_back(b);
     command_code.push_back(code);
     command_text.push_back(text);
   endtask
@@ -354,6 +510,17 @@ module upa_tb;
         "r": begin
           count = $sscanf(line, "%s %h %h %h %s", keyword, a, b, c, text);
           add_command(OP_READ, line_number, a, b, c, 32'd2, code_of(text), "");
+        end
+        "r2": begin
+          // a read that may return either of two words, as for a write cut by a reset
+          count = $sscanf(line, "%s %h %h %h %h %s", keyword, a, b, d, c, text);
+          add_command(OP_READ, line_number, a, b, c, 32'd2, code_of(text), "");
+          command_other[command_other.size() - 1] = d;
+        end
+        "creset_at", "hreset_at": begin
+          count = $sscanf(line, "%s %d %d", keyword, a, b);
+          add_command(keyword == "creset_at" ? OP_CORE_RESET_AT : OP_FABRIC_RESET_AT, line_number, a, b, 0, 0,
+                      OKAY, "");
         end
         "wz": begin
           count = $sscanf(line, "%s %h %h %d %s", keyword, a, b, d, text);
@@ -595,9 +762,13 @@ module upa_tb;
     if (page_open && entry.read && !error && entry.address[15:12] == 4'h1 && entry.address[2] && waits != 0)
       page_fetches++;
 
-    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0)
+    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0 && entry.other == entry.data)
       fail_at(entry.index, $sformatf("%04h: read %08h, expected %08h under mask %08h", entry.address, data,
                                      entry.data, entry.mask));
+    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0 && ((data ^ entry.other) & entry.mask) != 0
+        && entry.other != entry.data)
+      fail_at(entry.index, $sformatf("%04h: read %08h, expected the old word %08h or the new %08h under mask %08h",
+                                     entry.address, data, entry.data, entry.other, entry.mask));
   endfunction
 
   always @(negedge hclk) begin
@@ -611,14 +782,18 @@ module upa_tb;
 
   // bus access
   task automatic issue(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size,
-                       logic [1:0] trans, logic [2:0] code, logic [31:0] mask);
+                       logic [1:0] trans, logic [2:0] code, logic [31:0] mask, bit either = 1'b0,
+                       logic [31:0] other = '0);
     expect_t entry;
+    int resets_before;
     entry.index = current;
     entry.address = address;
     entry.code = code;
     entry.read = !write;
     entry.data = data;
+    entry.other = either ? other : data;
     entry.mask = mask;
+    resets_before = fabric_resets;
     expect_q.push_back(entry);
     request_write = write;
     request_address = address;
@@ -628,6 +803,8 @@ module upa_tb;
     request_valid = 1'b1;
     do @(negedge hclk); while (!request_taken);
     request_valid = 1'b0;
+    // a fabric reset while the request waited dropped its expectation; the master takes it again
+    if (fabric_resets != resets_before) expect_q.push_back(entry);
   endtask
 
   task automatic drain();
@@ -726,6 +903,7 @@ module upa_tb;
     #3;
     hresetn = 1'b0;
     flush = 1'b1;
+    fabric_resets++;
     expect_q.delete();
     repeat (cycles) @(negedge hclk);
     flush = 1'b0;
@@ -745,6 +923,47 @@ module upa_tb;
     @(negedge hclk);
   endtask
 
+  // rst_n between clk edges: 7.5 ns after the rising edge at which slot_index has reached the
+  // slot, from a process of its own while the host script goes on
+  bit          core_reset_armed = 1'b0;
+  int          core_reset_slot;
+  int          core_reset_cycles;
+
+  initial begin : core_reset_between_edges
+    wait (core_reset_armed);
+    wait (slot_index >= core_reset_slot);
+    @(posedge clk);
+    #7.5;
+    $display("%0t, slot %0d: rst_n falls between clk edges", $time, slot_index);
+    rst_n = 1'b0;
+    repeat (core_reset_cycles) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
+  // hresetn between hclk edges: 7 ns after the rising edge at which the master has had the given
+  // number of further requests taken, so that host writes are streaming into the request fifo
+  bit          fabric_reset_armed = 1'b0;
+  int          fabric_reset_taken;
+  int          fabric_reset_cycles;
+
+  initial begin : fabric_reset_between_edges
+    wait (fabric_reset_armed);
+    while (fabric_reset_taken > 0) begin
+      @(posedge hclk);
+      #7;
+      if (request_taken) fabric_reset_taken--;
+    end
+    $display("%0t, slot %0d: hresetn falls between hclk edges", $time, slot_index);
+    hresetn = 1'b0;
+    flush = 1'b1;
+    fabric_resets++;
+    expect_q.delete();
+    repeat (fabric_reset_cycles) @(negedge hclk);
+    flush = 1'b0;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+  end
+
   // host script
   task automatic run_host();
     int loop_start;
@@ -762,7 +981,7 @@ module upa_tb;
                 command_code[current], command_c[current]);
         OP_READ:
           issue(1'b0, command_a[current][15:0], command_b[current], command_d[current][2:0], 2'd2,
-                command_code[current], command_c[current]);
+                command_code[current], command_c[current], 1'b1, command_other[current]);
         OP_TRANSFER:
           issue(1'b0, 16'h0104, 32'd0, 3'd2, command_a[current][1:0], ZERO_WAIT, 32'd0);
         OP_SYNC:
@@ -813,6 +1032,16 @@ module upa_tb;
           @(negedge hclk);
         end
         OP_CORE_RESET: core_reset(int'(command_a[current]));
+        OP_CORE_RESET_AT: begin
+          core_reset_slot = int'(command_a[current]);
+          core_reset_cycles = int'(command_b[current]);
+          core_reset_armed = 1'b1;
+        end
+        OP_FABRIC_RESET_AT: begin
+          fabric_reset_taken = int'(command_a[current]);
+          fabric_reset_cycles = int'(command_b[current]);
+          fabric_reset_armed = 1'b1;
+        end
         OP_SLOT_COUNT: begin
           drain();
           count_slots(counted);

@@ -1031,6 +1031,111 @@ def irregular(case):
     case.finish()
 
 
+def reset_pins(case):
+    # rst_n and then hresetn asserted between clock edges while the memories and the link are busy:
+    # a sample in every cycle, a frame on the banks and the table, host writes streaming into the
+    # request fifo; every memory word reads back intact, a streamed word old or new
+    case.patterns = [(0, "1")]
+    case.begin()
+    case.seed_offsets(case.random_seeds(range(64)))
+    maps = [case.random_map(), case.random_map()]
+    case.write_map(0, maps[0])
+    case.write_map(1, maps[1])
+    settings = case.settings(prefix=96, rolloff=2, symbols=6, threshold=3800, step=5, deadband=6)
+    case.write_settings(settings)
+    case.enable()
+
+    first = case.frame(48, settings)
+    lost = case.frame(first.end, settings, hold=False)
+    # during symbol 0's bins, when each bank has an access in every cycle
+    cut = lost.start + settings.prefix + POINTS + 1200
+    for slot in list(case.strobes):
+        if lost.start < slot < lost.end and slot > cut:
+            del case.strobes[slot]
+    case.line(f"creset_at {cut} 24")
+    case.release(first.start)
+    case.complete(first)
+
+    def stream(page, minislots):
+        # posted writes of new map entries, each taken or not; returns the entries written
+        written = {}
+        entries = case.random_map()
+        for minislot in minislots:
+            entry = entries[minislot]
+            junk = case.random.getrandbits(17)
+            case.write(bank_address(page, minislot, True), map_word(*entry) | junk, "x")
+            written[minislot] = entry
+        return written
+
+    def old_or_new(page, written, olds, sums_known):
+        for minislot, entry in written.items():
+            old = olds[minislot]
+            mask = 0xFFFFFFFF if sums_known else 0xFFFE0000
+            new = map_word(*entry) | (old & 0x1FFFF)
+            case.line(f"r2 {bank_address(page, minislot, True):04x} {old:08x} {new:08x} {mask:08x} o")
+
+    case.phase("core reset between clk edges in symbol 0's bins, host writes streaming")
+    streamed = list(range(1, 256, 5))[:48]
+    olds = {minislot: case.analyzer.bank_word(0, minislot) >> 32 for minislot in streamed}
+    case.deadline(cut - 300)
+    case.slot(cut - 300)
+    written = stream(0, streamed)
+    case.line("sync")
+    case.read(ID, 0x55500100 | case.width)
+    case.line("noirq")
+    case.line(f"poll {LINK:04x} 00000001 00000001")
+    case.analyzer.reset_core()
+    case.check_reset_values()
+    case.read(IRQ_ENABLE, FRAME_DONE | OVERRUN)
+    case.read(IRQ_STATUS, first.page << 8, 0x103)
+    case.line("slotcount")
+
+    case.phase("memories after the core reset")
+    old_or_new(0, written, olds, True)
+    for minislot in streamed:
+        case.write_map_entry(0, minislot, written[minislot])
+    for minislot in range(256):
+        case.read_bank(0, minislot)
+    for modem in range(64):
+        case.read_table(0, modem, 0)
+        case.read_table(0, modem, 1)
+    for minislot in range(256):
+        case.read(bank_address(1, minislot, True), map_word(*maps[1][minislot]), 0xFFFE0000)
+    case.maps[0] = [written.get(minislot, entry) for minislot, entry in enumerate(maps[0])]
+
+    case.phase("fabric reset between hclk edges, host writes streaming, a frame running")
+    again = case.frame(cut + 3000, settings)
+    case.stop = again.results() + 600
+    case.write_settings(settings)
+    case.enable()
+    case.release(again.start)
+    case.slot(again.start + 2000)
+    streamed = list(range(2, 256, 5))[:32]
+    olds = {minislot: map_word(*maps[1][minislot]) for minislot in streamed}
+    case.line("hreset_at 12 3")
+    written = stream(1, streamed)
+    case.line("sync")
+    case.read(ID, 0x55500100 | case.width)
+    case.read(IRQ_ENABLE, 0)
+    case.read(IRQ_STATUS, 0, 0x103)
+    case.line("noirq")
+    case.line(f"poll {LINK:04x} 00000001 00000001")
+    case.write(IRQ_ENABLE, FRAME_DONE | OVERRUN)
+    case.deadline(again.end - 1000)
+    case.read(PREFIX, settings.prefix)
+    old_or_new(1, written, olds, False)
+
+    case.phase("memories after the fabric reset")
+    case.complete(again)
+    case.read_page(0, last=True)
+    for minislot in range(256):
+        entry = written.get(minislot)
+        if entry is None:
+            case.read(bank_address(1, minislot, True), map_word(*maps[1][minislot]), 0xFFFE0000)
+    case.read_offsets()
+    case.finish()
+
+
 RUNS = [("workload", 0x2468ACE1, workload),
         ("limits", 0x13579BDF, limits),
         ("pilots", 0x0BADCAFE, pilots),
@@ -1039,7 +1144,8 @@ RUNS = [("workload", 0x2468ACE1, workload),
         ("fabric_reset", 0x7A11C0DE, fabric_reset),
         ("enable", 0x0E0AB1E0, enable),
         ("strobes", 0x51B0E5, strobes),
-        ("irregular", 0x1EE7BEEF, irregular)]
+        ("irregular", 0x1EE7BEEF, irregular),
+        ("reset_pins", 0x0E5E7ED6, reset_pins)]
 
 
 def main():
