@@ -312,14 +312,16 @@ module upa_tb;
   `UPA_TB_WATCH(rise_10, "hclk", dut.u_cdc.u_request_fifo.storage_address, "u_cdc.u_request_fifo.storage_address")
   bit data_moved_10 = 1'b0;
   realtime data_moved_at_10 = 0.0;
+  realtime data_rise_10 = 0.0;
   always @(dut.u_cdc.u_request_fifo.write_data)
     if ($realtime != rise_10) begin
       data_moved_10 = 1'b1;
       data_moved_at_10 = $realtime;
+      data_rise_10 = rise_10;
     end
   always @(posedge dut.u_cdc.u_request_fifo.write_clk) begin
     if (pins_armed && data_moved_10 && dut.u_cdc.u_request_fifo.storage_write)
-      pin_fail("u_cdc.u_request_fifo.write_data (written at this edge)", data_moved_at_10, "hclk");
+      data_fail("u_cdc.u_request_fifo.write_data", data_moved_at_10, data_rise_10, "hclk");
     data_moved_10 = 1'b0;
   end
   // u_cdc.u_response_fifo, written on clk
@@ -329,17 +331,32 @@ module upa_tb;
   `UPA_TB_WATCH(rise_11, "clk", dut.u_cdc.u_response_fifo.storage_address, "u_cdc.u_response_fifo.storage_address")
   bit data_moved_11 = 1'b0;
   realtime data_moved_at_11 = 0.0;
+  realtime data_rise_11 = 0.0;
   always @(dut.u_cdc.u_response_fifo.write_data)
     if ($realtime != rise_11) begin
       data_moved_11 = 1'b1;
       data_moved_at_11 = $realtime;
+      data_rise_11 = rise_11;
     end
   always @(posedge dut.u_cdc.u_response_fifo.write_clk) begin
     if (pins_armed && data_moved_11 && dut.u_cdc.u_response_fifo.storage_write)
-      pin_fail("u_cdc.u_response_fifo.write_data (written at this edge)", data_moved_at_11, "clk");
+      data_fail("u_cdc.u_response_fifo.write_data", data_moved_at_11, data_rise_11, "clk");
     data_moved_11 = 1'b0;
   end
   `undef UPA_TB_WATCH
+
+  // a fifo word written at an edge after it moved between edges
+  function automatic void data_fail(string pin, realtime moved, realtime last_rise, string clock);
+    if (pin_changes.exists(pin)) begin
+      pin_changes[pin]++;
+      return;
+    end
+    pin_changes[pin] = 1;
+    pin_failures++;
+    failures++;
+    $display("BENCH FAIL %0t, %s: dut.%s written at the %s edge of %.3f ns with storage_write set, changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)",
+             $time, test_name, pin, clock, $realtime, moved, clock, last_rise);
+  endfunction
 
   final if (pin_failures != 0) begin
     foreach (pin_changes[pin]) $display("PIN %s: %0d bad changes", pin, pin_changes[pin]);
