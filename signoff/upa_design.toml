@@ -118,3 +118,11 @@ reason = "the flow stitches the scan chains after global placement and adds thei
 # release of over 10,000 cells, so make extra-drc runs them on their own.
 [decks]
 extra_rules = false
+
+# bench with pin probes
+[[extra_bench]]
+top = "upa_tb"
+files = ["tb/upa_tb_ahb_master.sv", "tb/upa_tb.sv"]
+defines = ["UPA_TB_PROBES"]
+plusargs = ["+test=reset_pins"]
+timescale = "1ns/1ps"
