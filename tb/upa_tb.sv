@@ -206,19 +206,15 @@ module upa_tb;
   );
 
 `ifdef UPA_TB_PROBES
-  // White-box probes, compiled only with +define+UPA_TB_PROBES: they name signals inside dut,
-  // which the sign-off bench must not do (its netlist runs have no such names). Every enable,
-  // write enable, address, mask and data pin of each of the eight SRAM macros may change only in
-  // the time step of a rising edge of that macro's own clock pin, and so may the storage write
-  // enable and address of both link fifos, on their write clocks. The word written into a fifo is
-  // judged only at an edge with storage_write set: it must not have moved between edges since
-  // the previous one.
+  // The pin probes are bound into the macros and fifos inside dut, which the bench must not reach,
+  // so they are built only with UPA_TB_PROBES and run as the sign-off's extra bench
   bit pins_armed = 1'b0;
   int pin_failures = 0;
-
   int pin_changes[string];
+  int macro_ports = 0;
+  int fifo_ports = 0;
 
-  // each signal is named at its first bad change, and counted after that
+  // first bad change of each signal
   function automatic void pin_fail(string pin, realtime last_rise, string clock);
     if (pin_changes.exists(pin)) begin
       pin_changes[pin]++;
@@ -231,121 +227,7 @@ module upa_tb;
              test_name, pin, $realtime, clock, last_rise);
   endfunction
 
-  `define UPA_TB_WATCH(CLOCK, CLOCK_NAME, PIN, NAME) \
-    always @(PIN) if (pins_armed && $realtime != CLOCK) pin_fail(NAME, CLOCK, CLOCK_NAME);
-  // u_frontend.u_window_ram.gen_256x64.u_macro
-  realtime rise_0 = -1.0;
-  always @(posedge dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK) rise_0 = $realtime;
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_MEN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_MEN")
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_WEN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_WEN")
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_REN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_REN")
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_ADDR, "u_frontend.u_window_ram.gen_256x64.u_macro.A_ADDR")
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_DIN, "u_frontend.u_window_ram.gen_256x64.u_macro.A_DIN")
-  `UPA_TB_WATCH(rise_0, "dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_CLK", dut.u_frontend.u_window_ram.gen_256x64.u_macro.A_BM, "u_frontend.u_window_ram.gen_256x64.u_macro.A_BM")
-  // u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
-  // generate blocks of one name (gen_delay), so its enable and data sources are watched
-  realtime rise_1 = -1.0;
-  always @(posedge dut.u_fft.u_stage1.clk) rise_1 = $realtime;
-  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.slot, "u_fft.u_stage1.slot (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
-  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.write_re, "u_fft.u_stage1.write_re (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
-  `UPA_TB_WATCH(rise_1, "clk", dut.u_fft.u_stage1.write_im, "u_fft.u_stage1.write_im (to u_fft.u_stage1.gen_delay.u_delay_ram.gen_512x64.u_macro)")
-  // u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
-  // generate blocks of one name (gen_delay), so its enable and data sources are watched
-  realtime rise_2 = -1.0;
-  always @(posedge dut.u_fft.u_stage2.clk) rise_2 = $realtime;
-  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.slot, "u_fft.u_stage2.slot (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
-  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.write_re, "u_fft.u_stage2.write_re (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
-  `UPA_TB_WATCH(rise_2, "clk", dut.u_fft.u_stage2.write_im, "u_fft.u_stage2.write_im (to u_fft.u_stage2.gen_delay.u_delay_ram.gen_256x64.u_macro)")
-  // u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro: Verilator 5.046 cannot resolve a name under the second of several
-  // generate blocks of one name (gen_delay), so its enable and data sources are watched
-  realtime rise_3 = -1.0;
-  always @(posedge dut.u_fft.u_stage4.clk) rise_3 = $realtime;
-  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.slot, "u_fft.u_stage4.slot (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
-  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.write_re, "u_fft.u_stage4.write_re (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
-  `UPA_TB_WATCH(rise_3, "clk", dut.u_fft.u_stage4.write_im, "u_fft.u_stage4.write_im (to u_fft.u_stage4.gen_delay.u_delay_ram.gen_64x64.u_macro)")
-  // u_minislot_acc.u_bank0.gen_256x64.u_macro
-  realtime rise_4 = -1.0;
-  always @(posedge dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK) rise_4 = $realtime;
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_MEN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_MEN")
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_WEN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_WEN")
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_REN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_REN")
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_ADDR, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_ADDR")
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_DIN, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_DIN")
-  `UPA_TB_WATCH(rise_4, "dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank0.gen_256x64.u_macro.A_BM, "u_minislot_acc.u_bank0.gen_256x64.u_macro.A_BM")
-  // u_minislot_acc.u_bank1.gen_256x64.u_macro
-  realtime rise_5 = -1.0;
-  always @(posedge dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK) rise_5 = $realtime;
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_MEN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_MEN")
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_WEN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_WEN")
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_REN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_REN")
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_ADDR, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_ADDR")
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_DIN, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_DIN")
-  `UPA_TB_WATCH(rise_5, "dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_CLK", dut.u_minislot_acc.u_bank1.gen_256x64.u_macro.A_BM, "u_minislot_acc.u_bank1.gen_256x64.u_macro.A_BM")
-  // u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro: as above
-  realtime rise_6 = -1.0;
-  always @(posedge dut.u_fft.u_stage3.clk) rise_6 = $realtime;
-  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.slot, "u_fft.u_stage3.slot (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
-  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.write_re, "u_fft.u_stage3.write_re (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
-  `UPA_TB_WATCH(rise_6, "clk", dut.u_fft.u_stage3.write_im, "u_fft.u_stage3.write_im (to u_fft.u_stage3.gen_delay.u_delay_ram.gen_256x32.u_macro)")
-  // u_modem_acc.u_table_ram.gen_512x32.u_macro, port A
-  realtime rise_8 = -1.0;
-  always @(posedge dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK) rise_8 = $realtime;
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_MEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_MEN")
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_WEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_WEN")
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_REN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_REN")
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_ADDR, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_ADDR")
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_DIN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_DIN")
-  `UPA_TB_WATCH(rise_8, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.A_BM, "u_modem_acc.u_table_ram.gen_512x32.u_macro.A_BM")
-  // u_modem_acc.u_table_ram.gen_512x32.u_macro, port B
-  realtime rise_9 = -1.0;
-  always @(posedge dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK) rise_9 = $realtime;
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_MEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_MEN")
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_WEN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_WEN")
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_REN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_REN")
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_ADDR, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_ADDR")
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_DIN, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_DIN")
-  `UPA_TB_WATCH(rise_9, "dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_CLK", dut.u_modem_acc.u_table_ram.gen_512x32.u_macro.B_BM, "u_modem_acc.u_table_ram.gen_512x32.u_macro.B_BM")
-  // u_cdc.u_request_fifo, written on hclk
-  realtime rise_10 = -1.0;
-  always @(posedge dut.u_cdc.u_request_fifo.write_clk) rise_10 = $realtime;
-  `UPA_TB_WATCH(rise_10, "hclk", dut.u_cdc.u_request_fifo.storage_write, "u_cdc.u_request_fifo.storage_write")
-  `UPA_TB_WATCH(rise_10, "hclk", dut.u_cdc.u_request_fifo.storage_address, "u_cdc.u_request_fifo.storage_address")
-  bit data_moved_10 = 1'b0;
-  realtime data_moved_at_10 = 0.0;
-  realtime data_rise_10 = 0.0;
-  always @(dut.u_cdc.u_request_fifo.write_data)
-    if ($realtime != rise_10) begin
-      data_moved_10 = 1'b1;
-      data_moved_at_10 = $realtime;
-      data_rise_10 = rise_10;
-    end
-  always @(posedge dut.u_cdc.u_request_fifo.write_clk) begin
-    if (pins_armed && data_moved_10 && dut.u_cdc.u_request_fifo.storage_write)
-      data_fail("u_cdc.u_request_fifo.write_data", data_moved_at_10, data_rise_10, "hclk");
-    data_moved_10 = 1'b0;
-  end
-  // u_cdc.u_response_fifo, written on clk
-  realtime rise_11 = -1.0;
-  always @(posedge dut.u_cdc.u_response_fifo.write_clk) rise_11 = $realtime;
-  `UPA_TB_WATCH(rise_11, "clk", dut.u_cdc.u_response_fifo.storage_write, "u_cdc.u_response_fifo.storage_write")
-  `UPA_TB_WATCH(rise_11, "clk", dut.u_cdc.u_response_fifo.storage_address, "u_cdc.u_response_fifo.storage_address")
-  bit data_moved_11 = 1'b0;
-  realtime data_moved_at_11 = 0.0;
-  realtime data_rise_11 = 0.0;
-  always @(dut.u_cdc.u_response_fifo.write_data)
-    if ($realtime != rise_11) begin
-      data_moved_11 = 1'b1;
-      data_moved_at_11 = $realtime;
-      data_rise_11 = rise_11;
-    end
-  always @(posedge dut.u_cdc.u_response_fifo.write_clk) begin
-    if (pins_armed && data_moved_11 && dut.u_cdc.u_response_fifo.storage_write)
-      data_fail("u_cdc.u_response_fifo.write_data", data_moved_at_11, data_rise_11, "clk");
-    data_moved_11 = 1'b0;
-  end
-  `undef UPA_TB_WATCH
-
-  // a fifo word written at an edge after it moved between edges
+  // a word published after its data moved between edges
   function automatic void data_fail(string pin, realtime moved, realtime last_rise, string clock);
     if (pin_changes.exists(pin)) begin
       pin_changes[pin]++;
@@ -354,8 +236,8 @@ module upa_tb;
     pin_changes[pin] = 1;
     pin_failures++;
     failures++;
-    $display("BENCH FAIL %0t, %s: dut.%s written at the %s edge of %.3f ns with storage_write set, changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)",
-             $time, test_name, pin, clock, $realtime, moved, clock, last_rise);
+    $display("BENCH FAIL %0t, %s: dut.%s published at %.3f ns, changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)",
+             $time, test_name, pin, $realtime, moved, clock, last_rise);
   endfunction
 
   final if (pin_failures != 0) begin
@@ -368,6 +250,10 @@ module upa_tb;
     wait (!rst_n);
     wait (rst_n && hresetn);
     repeat (2) @(posedge hclk);
+    if (macro_ports != 10) fail($sformatf("%0d SRAM ports probed, 10 expected", macro_ports));
+    // The mutants check runs this bench on its flattened netlist, in which no fifo is left to bind to
+    if (fifo_ports != ($test$plusargs("signoff_mutant") ? 0 : 2))
+      fail($sformatf("%0d fifo write sides probed", fifo_ports));
     pins_armed = 1'b1;
   end
 `endif
@@ -1143,3 +1029,118 @@ module upa_tb;
   end
 
 endmodule
+
+`ifdef UPA_TB_PROBES
+// SRAM macro pins, bound to each macro so that no path through a generate block is needed
+module upa_tb_macro_pins #(
+  parameter string PORT = "A",
+  parameter int ADDRESS_WIDTH = 8,
+  parameter int WIDTH = 64
+) (
+  input logic                     clk,
+  input logic                     enable,
+  input logic                     write,
+  input logic                     read,
+  input logic [ADDRESS_WIDTH-1:0] address,
+  input logic [WIDTH-1:0]         data,
+  input logic [WIDTH-1:0]         mask
+);
+
+  string macro;
+  realtime rise = -1.0;
+
+  // the macro's path below dut, without this probe and block
+  initial begin : name_macro
+    string path;
+    int last;
+    path = $sformatf("%m");
+    last = path.len() - 1;
+    repeat (2) begin
+      last--;
+      while (path[last] != ".") last--;
+    end
+    macro = path.substr(11, last - 1);
+    upa_tb.macro_ports++;
+  end
+
+  always @(posedge clk) rise = $realtime;
+
+  function automatic void check(string pin);
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({macro, ".", PORT, "_", pin}, rise, {"dut.", macro, ".", PORT, "_CLK"});
+  endfunction
+
+  always @(enable) check("MEN");
+  always @(write) check("WEN");
+  always @(read) check("REN");
+  always @(address) check("ADDR");
+  always @(data) check("DIN");
+  always @(mask) check("BM");
+
+endmodule
+
+// fifo write sides
+module upa_tb_fifo_pins #(
+  parameter int ADDRESS_WIDTH = 1,
+  parameter int WIDTH = 32
+) (
+  input logic                     clk,
+  input logic                     storage_write,
+  input logic [ADDRESS_WIDTH-1:0] storage_address,
+  input logic                     push,
+  input logic [WIDTH-1:0]         data
+);
+
+  string fifo;
+  realtime rise = -1.0;
+  bit moved = 1'b0;
+  realtime moved_at = 0.0;
+  realtime moved_after = 0.0;
+
+  initial begin : name_fifo
+    string path;
+    int last;
+    path = $sformatf("%m");
+    last = path.len() - 1;
+    repeat (2) begin
+      last--;
+      while (path[last] != ".") last--;
+    end
+    fifo = path.substr(11, last - 1);
+    upa_tb.fifo_ports++;
+  end
+
+  always @(posedge clk) rise = $realtime;
+
+  always @(storage_write)
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({fifo, ".storage_write"}, rise, {"dut.", fifo, ".write_clk"});
+
+  always @(storage_address)
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({fifo, ".storage_address"}, rise, {"dut.", fifo, ".write_clk"});
+
+  always @(data)
+    if ($realtime != rise) begin
+      moved = 1'b1;
+      moved_at = $realtime;
+      moved_after = rise;
+    end
+
+  // The free word may be written at every edge and is written again until a push publishes it, so
+  // the data is judged only at an edge that both writes and publishes a word
+  always @(posedge clk) begin
+    if (upa_tb.pins_armed && moved && push && storage_write)
+      upa_tb.data_fail({fifo, ".write_data"}, moved_at, moved_after, {"dut.", fifo, ".write_clk"});
+    moved = 1'b0;
+  end
+
+endmodule
+
+bind upa_async_fifo upa_tb_fifo_pins #(ADDRESS_WIDTH, WIDTH) u_pins (write_clk, storage_write, storage_address, write_push, write_data);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist upa_tb_macro_pins #("A", 8, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_1P_512x64_c2_bm_bist upa_tb_macro_pins #("A", 9, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_1P_64x64_c2_bm_bist upa_tb_macro_pins #("A", 6, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist upa_tb_macro_pins #("A", 8, 32) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist upa_tb_macro_pins #("B", 8, 32) u_pins_b (B_CLK, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+bind RM_IHPSG13_2P_512x32_c2_bm_bist upa_tb_macro_pins #("A", 9, 32) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_512x32_c2_bm_bist upa_tb_macro_pins #("B", 9, 32) u_pins_b (B_CLK, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+`endif
