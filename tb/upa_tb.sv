@@ -213,6 +213,7 @@ module upa_tb;
   int pin_changes[string];
   int macro_ports = 0;
   int fifo_ports = 0;
+  int links = 0;
 
   // first bad change of each signal
   function automatic void pin_fail(string pin, realtime last_rise, string clock);
@@ -251,9 +252,9 @@ module upa_tb;
     wait (rst_n && hresetn);
     repeat (2) @(posedge hclk);
     if (macro_ports != 10) fail($sformatf("%0d SRAM ports probed, 10 expected", macro_ports));
-    // The mutants check runs this bench on its flattened netlist, in which no fifo is left to bind to
-    if (fifo_ports != ($test$plusargs("signoff_mutant") ? 0 : 2))
-      fail($sformatf("%0d fifo write sides probed", fifo_ports));
+    // The mutants check runs this bench on a flattened netlist, in which no upa_cdc or fifo is left
+    // to bind to, so the fifos are counted against the links found
+    if (fifo_ports != 2 * links) fail($sformatf("%0d fifo write sides probed in %0d links", fifo_ports, links));
     pins_armed = 1'b1;
   end
 `endif
@@ -1134,6 +1135,11 @@ module upa_tb_fifo_pins #(
 
 endmodule
 
+module upa_tb_link;
+  initial upa_tb.links++;
+endmodule
+
+bind upa_cdc upa_tb_link u_link ();
 bind upa_async_fifo upa_tb_fifo_pins #(ADDRESS_WIDTH, WIDTH) u_pins (write_clk, storage_write, storage_address, write_push, write_data);
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist upa_tb_macro_pins #("A", 8, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
