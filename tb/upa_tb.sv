@@ -36,6 +36,8 @@ module upa_tb;
   localparam int OP_PAGE_START = 20;
   localparam int OP_PAGE_STOP = 21;
   localparam int OP_TEST_MODE = 22;
+  localparam int OP_CORE_RESET_AT = 23;
+  localparam int OP_FABRIC_RESET_AT = 24;
 
   // expected responses
   localparam logic [2:0] OKAY = 3'd0;
@@ -51,6 +53,7 @@ module upa_tb;
     logic [2:0]  code;
     logic        read;
     logic [31:0] data;
+    logic [31:0] other;
     logic [31:0] mask;
   } expect_t;
 
@@ -118,6 +121,7 @@ module upa_tb;
   logic [31:0] command_b[$];
   logic [31:0] command_c[$];
   logic [31:0] command_d[$];
+  logic [31:0] command_other[$];
   logic [2:0]  command_code[$];
   string       command_text[$];
 
@@ -149,6 +153,7 @@ module upa_tb;
   int          page_reads = 0;
   bit          page_open = 1'b0;
   int          page_fetches = 0;
+  int          fabric_resets = 0;
 
   upa dut (
     .clk           (clk),
@@ -199,6 +204,60 @@ module upa_tb;
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata)
   );
+
+`ifdef UPA_TB_PROBES
+  // The pin probes are bound into the macros and fifos inside dut, which the bench must not reach,
+  // so they are built only with UPA_TB_PROBES and run as the sign-off's extra bench
+  bit pins_armed = 1'b0;
+  int pin_failures = 0;
+  int pin_changes[string];
+  int macro_ports = 0;
+  int fifo_ports = 0;
+  int links = 0;
+
+  // first bad change of each signal
+  function automatic void pin_fail(string pin, realtime last_rise, string clock);
+    if (pin_changes.exists(pin)) begin
+      pin_changes[pin]++;
+      return;
+    end
+    pin_changes[pin] = 1;
+    pin_failures++;
+    failures++;
+    $display("BENCH FAIL %0t, %s: dut.%s changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)", $time,
+             test_name, pin, $realtime, clock, last_rise);
+  endfunction
+
+  // a word published after its data moved between edges
+  function automatic void data_fail(string pin, realtime moved, realtime last_rise, string clock);
+    if (pin_changes.exists(pin)) begin
+      pin_changes[pin]++;
+      return;
+    end
+    pin_changes[pin] = 1;
+    pin_failures++;
+    failures++;
+    $display("BENCH FAIL %0t, %s: dut.%s published at %.3f ns, changed at %.3f ns, not on a rising edge of %s (last at %.3f ns)",
+             $time, test_name, pin, $realtime, moved, clock, last_rise);
+  endfunction
+
+  final if (pin_failures != 0) begin
+    foreach (pin_changes[pin]) $display("PIN %s: %0d bad changes", pin, pin_changes[pin]);
+  end
+
+  // armed once the first reset is over, for the whole host script
+  initial begin : arm_pins
+    wait (case_loaded);
+    wait (!rst_n);
+    wait (rst_n && hresetn);
+    repeat (2) @(posedge hclk);
+    if (macro_ports != 10) fail($sformatf("%0d SRAM ports probed, 10 expected", macro_ports));
+    // The mutants check runs this bench on a flattened netlist, in which no upa_cdc or fifo is left
+    // to bind to, so the fifos are counted against the links found
+    if (fifo_ports != 2 * links) fail($sformatf("%0d fifo write sides probed in %0d links", fifo_ports, links));
+    pins_armed = 1'b1;
+  end
+`endif
 
   // clocks
   initial begin : core_clock
@@ -262,6 +321,7 @@ module upa_tb;
     command_b.push_back(b);
     command_c.push_back(c);
     command_d.push_back(d);
+    command_other.push_back(b);
     command_code.push_back(code);
     command_text.push_back(text);
   endtask
@@ -354,6 +414,17 @@ module upa_tb;
         "r": begin
           count = $sscanf(line, "%s %h %h %h %s", keyword, a, b, c, text);
           add_command(OP_READ, line_number, a, b, c, 32'd2, code_of(text), "");
+        end
+        "r2": begin
+          // a read that may return either of two words, as for a write cut by a reset
+          count = $sscanf(line, "%s %h %h %h %h %s", keyword, a, b, d, c, text);
+          add_command(OP_READ, line_number, a, b, c, 32'd2, code_of(text), "");
+          command_other[command_other.size() - 1] = d;
+        end
+        "creset_at", "hreset_at": begin
+          count = $sscanf(line, "%s %d %d", keyword, a, b);
+          add_command(keyword == "creset_at" ? OP_CORE_RESET_AT : OP_FABRIC_RESET_AT, line_number, a, b, 0, 0,
+                      OKAY, "");
         end
         "wz": begin
           count = $sscanf(line, "%s %h %h %d %s", keyword, a, b, d, text);
@@ -595,9 +666,13 @@ module upa_tb;
     if (page_open && entry.read && !error && entry.address[15:12] == 4'h1 && entry.address[2] && waits != 0)
       page_fetches++;
 
-    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0)
+    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0 && entry.other == entry.data)
       fail_at(entry.index, $sformatf("%04h: read %08h, expected %08h under mask %08h", entry.address, data,
                                      entry.data, entry.mask));
+    if (entry.read && !error && ((data ^ entry.data) & entry.mask) != 0 && ((data ^ entry.other) & entry.mask) != 0
+        && entry.other != entry.data)
+      fail_at(entry.index, $sformatf("%04h: read %08h, expected the old word %08h or the new %08h under mask %08h",
+                                     entry.address, data, entry.data, entry.other, entry.mask));
   endfunction
 
   always @(negedge hclk) begin
@@ -611,14 +686,18 @@ module upa_tb;
 
   // bus access
   task automatic issue(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size,
-                       logic [1:0] trans, logic [2:0] code, logic [31:0] mask);
+                       logic [1:0] trans, logic [2:0] code, logic [31:0] mask, bit either = 1'b0,
+                       logic [31:0] other = '0);
     expect_t entry;
+    int resets_before;
     entry.index = current;
     entry.address = address;
     entry.code = code;
     entry.read = !write;
     entry.data = data;
+    entry.other = either ? other : data;
     entry.mask = mask;
+    resets_before = fabric_resets;
     expect_q.push_back(entry);
     request_write = write;
     request_address = address;
@@ -628,6 +707,8 @@ module upa_tb;
     request_valid = 1'b1;
     do @(negedge hclk); while (!request_taken);
     request_valid = 1'b0;
+    // a fabric reset while the request waited dropped its expectation; the master takes it again
+    if (fabric_resets != resets_before) expect_q.push_back(entry);
   endtask
 
   task automatic drain();
@@ -726,6 +807,7 @@ module upa_tb;
     #3;
     hresetn = 1'b0;
     flush = 1'b1;
+    fabric_resets++;
     expect_q.delete();
     repeat (cycles) @(negedge hclk);
     flush = 1'b0;
@@ -745,6 +827,47 @@ module upa_tb;
     @(negedge hclk);
   endtask
 
+  // rst_n between clk edges: 7.5 ns after the rising edge at which slot_index has reached the
+  // slot, from a process of its own while the host script goes on
+  bit          core_reset_armed = 1'b0;
+  int          core_reset_slot;
+  int          core_reset_cycles;
+
+  initial begin : core_reset_between_edges
+    wait (core_reset_armed);
+    wait (slot_index >= core_reset_slot);
+    @(posedge clk);
+    #7.5;
+    $display("%0t, slot %0d: rst_n falls between clk edges", $time, slot_index);
+    rst_n = 1'b0;
+    repeat (core_reset_cycles) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
+  // hresetn between hclk edges: 7 ns after the rising edge at which the master has had the given
+  // number of further requests taken, so that host writes are streaming into the request fifo
+  bit          fabric_reset_armed = 1'b0;
+  int          fabric_reset_taken;
+  int          fabric_reset_cycles;
+
+  initial begin : fabric_reset_between_edges
+    wait (fabric_reset_armed);
+    while (fabric_reset_taken > 0) begin
+      @(posedge hclk);
+      #7;
+      if (request_taken) fabric_reset_taken--;
+    end
+    $display("%0t, slot %0d: hresetn falls between hclk edges", $time, slot_index);
+    hresetn = 1'b0;
+    flush = 1'b1;
+    fabric_resets++;
+    expect_q.delete();
+    repeat (fabric_reset_cycles) @(negedge hclk);
+    flush = 1'b0;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+  end
+
   // host script
   task automatic run_host();
     int loop_start;
@@ -762,7 +885,7 @@ module upa_tb;
                 command_code[current], command_c[current]);
         OP_READ:
           issue(1'b0, command_a[current][15:0], command_b[current], command_d[current][2:0], 2'd2,
-                command_code[current], command_c[current]);
+                command_code[current], command_c[current], 1'b1, command_other[current]);
         OP_TRANSFER:
           issue(1'b0, 16'h0104, 32'd0, 3'd2, command_a[current][1:0], ZERO_WAIT, 32'd0);
         OP_SYNC:
@@ -813,6 +936,16 @@ module upa_tb;
           @(negedge hclk);
         end
         OP_CORE_RESET: core_reset(int'(command_a[current]));
+        OP_CORE_RESET_AT: begin
+          core_reset_slot = int'(command_a[current]);
+          core_reset_cycles = int'(command_b[current]);
+          core_reset_armed = 1'b1;
+        end
+        OP_FABRIC_RESET_AT: begin
+          fabric_reset_taken = int'(command_a[current]);
+          fabric_reset_cycles = int'(command_b[current]);
+          fabric_reset_armed = 1'b1;
+        end
         OP_SLOT_COUNT: begin
           drain();
           count_slots(counted);
@@ -897,3 +1030,123 @@ module upa_tb;
   end
 
 endmodule
+
+`ifdef UPA_TB_PROBES
+// SRAM macro pins, bound to each macro so that no path through a generate block is needed
+module upa_tb_macro_pins #(
+  parameter string PORT = "A",
+  parameter int ADDRESS_WIDTH = 8,
+  parameter int WIDTH = 64
+) (
+  input logic                     clk,
+  input logic                     enable,
+  input logic                     write,
+  input logic                     read,
+  input logic [ADDRESS_WIDTH-1:0] address,
+  input logic [WIDTH-1:0]         data,
+  input logic [WIDTH-1:0]         mask
+);
+
+  string macro;
+  realtime rise = -1.0;
+
+  // the macro's path below dut, without this probe and block
+  initial begin : name_macro
+    string path;
+    int last;
+    path = $sformatf("%m");
+    last = path.len() - 1;
+    repeat (2) begin
+      last--;
+      while (path[last] != ".") last--;
+    end
+    macro = path.substr(11, last - 1);
+    upa_tb.macro_ports++;
+  end
+
+  always @(posedge clk) rise = $realtime;
+
+  function automatic void check(string pin);
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({macro, ".", PORT, "_", pin}, rise, {"dut.", macro, ".", PORT, "_CLK"});
+  endfunction
+
+  always @(enable) check("MEN");
+  always @(write) check("WEN");
+  always @(read) check("REN");
+  always @(address) check("ADDR");
+  always @(data) check("DIN");
+  always @(mask) check("BM");
+
+endmodule
+
+// fifo write sides
+module upa_tb_fifo_pins #(
+  parameter int ADDRESS_WIDTH = 1,
+  parameter int WIDTH = 32
+) (
+  input logic                     clk,
+  input logic                     storage_write,
+  input logic [ADDRESS_WIDTH-1:0] storage_address,
+  input logic                     push,
+  input logic [WIDTH-1:0]         data
+);
+
+  string fifo;
+  realtime rise = -1.0;
+  bit moved = 1'b0;
+  realtime moved_at = 0.0;
+  realtime moved_after = 0.0;
+
+  initial begin : name_fifo
+    string path;
+    int last;
+    path = $sformatf("%m");
+    last = path.len() - 1;
+    repeat (2) begin
+      last--;
+      while (path[last] != ".") last--;
+    end
+    fifo = path.substr(11, last - 1);
+    upa_tb.fifo_ports++;
+  end
+
+  always @(posedge clk) rise = $realtime;
+
+  always @(storage_write)
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({fifo, ".storage_write"}, rise, {"dut.", fifo, ".write_clk"});
+
+  always @(storage_address)
+    if (upa_tb.pins_armed && $realtime != rise) upa_tb.pin_fail({fifo, ".storage_address"}, rise, {"dut.", fifo, ".write_clk"});
+
+  always @(data)
+    if ($realtime != rise) begin
+      moved = 1'b1;
+      moved_at = $realtime;
+      moved_after = rise;
+    end
+
+  // The free word may be written at every edge and is written again until a push publishes it, so
+  // the data is judged only at an edge that both writes and publishes a word
+  always @(posedge clk) begin
+    if (upa_tb.pins_armed && moved && push && storage_write)
+      upa_tb.data_fail({fifo, ".write_data"}, moved_at, moved_after, {"dut.", fifo, ".write_clk"});
+    moved = 1'b0;
+  end
+
+endmodule
+
+module upa_tb_link;
+  initial upa_tb.links++;
+endmodule
+
+bind upa_cdc upa_tb_link u_link ();
+bind upa_async_fifo upa_tb_fifo_pins #(ADDRESS_WIDTH, WIDTH) u_pins (write_clk, storage_write, storage_address, write_push, write_data);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist upa_tb_macro_pins #("A", 8, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_1P_512x64_c2_bm_bist upa_tb_macro_pins #("A", 9, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_1P_64x64_c2_bm_bist upa_tb_macro_pins #("A", 6, 64) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist upa_tb_macro_pins #("A", 8, 32) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_256x32_c2_bm_bist upa_tb_macro_pins #("B", 8, 32) u_pins_b (B_CLK, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+bind RM_IHPSG13_2P_512x32_c2_bm_bist upa_tb_macro_pins #("A", 9, 32) u_pins_a (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
+bind RM_IHPSG13_2P_512x32_c2_bm_bist upa_tb_macro_pins #("B", 9, 32) u_pins_b (B_CLK, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+`endif
