@@ -203,6 +203,18 @@ Frames have K = 6 wherever the item allows it, so that each run is short.
        status and enable at reset values, no interrupt, no replayed write,
        frames continue
      - R7, R8, S2, S5
+   * - ``reset_pins``
+     - a sample every cycle and one frame, then ``rst_n`` falling 7.5 ns after
+       a ``clk`` edge during symbol 0's bins of the next frame with 48 host
+       writes to the bank map streaming, then ``hresetn`` falling 7 ns after an
+       ``hclk`` edge in the middle of 32 host writes
+     - every bank and table word of the page read back through the host, each
+       word written across a reset old or new; with the probes (below), no
+       SRAM enable, write enable, read enable, address, data or mask pin and
+       no FIFO storage write enable or address changes except on a rising
+       edge of its own clock, and a FIFO word published by a push unchanged
+       since the edge before
+     - Kakinada-UPA specification (Clocks and resets, Resets)
    * - ``enable``
      - ``ENABLE`` cleared 1,000 slots after a frame's last sample and again in
        the middle of a frame, a frame strobe while disabled, K and prefix
@@ -343,6 +355,14 @@ Host records run in file order.
      - assert ``hresetn`` for N ``hclk`` cycles or ``rst_n`` for N ``clk``
        cycles, asynchronously, and release on a clock edge. The next record
        starts in the first ``hclk`` cycle after the release.
+   * - ``creset_at S N``, ``hreset_at T N``
+     - from a process of its own while the host records go on, assert
+       ``rst_n`` 7.5 ns after the first ``clk`` edge at slot S, for N ``clk``
+       cycles, or ``hresetn`` 7 ns after the ``hclk`` edge at which T more
+       requests have been taken, for N ``hclk`` cycles
+   * - ``r2 A V W M``
+     - read A and expect V or W under mask M, for a word written across a
+       reset
    * - ``slotcount``, ``latency``, ``figures``
      - the slot count, latency and figure checks above
    * - ``timer_start``, ``timer_stop``
@@ -354,6 +374,19 @@ Host records run in file order.
      - drive ``test_mode`` to V once every response has arrived
    * - ``phase TEXT``
      - print a progress line
+
+Pin probes
+----------
+
+The bench does not reach inside ``dut``, because the sign-off also runs it on
+the netlists. Built with ``UPA_TB_PROBES``, it binds a probe to both ports of
+every SRAM macro and to the write side of both FIFOs, and fails on a change
+between clock edges, as listed for ``reset_pins``. The sign-off runs this
+build of ``reset_pins`` as an extra bench in its coverage and mutants checks.
+Before the reset mend (013b368) it fails on 30 signals, among them the banks'
+and the modem table's enables and addresses and the request FIFO's storage
+write. On the flattened netlist of the mutants check no FIFO is left to bind
+to, so that run watches the SRAM pins alone.
 
 Limits of the checks
 --------------------
