@@ -118,6 +118,47 @@ proc upa_report_balance {tag data_pins} {
 }
 
 upa_report "round $round, before repair"
+
+# A net can end over the slew or capacitance limit on its extracted wires after the base ECO's
+# last round, which checks the limits only before its own repair (u_tracker/threshold[18] at
+# 300.7 fF against 300 after the clean run of 7bee808). Each such net gets a strong buffer
+# beside its driver, placed later with the other new cells.
+puts "eco_kitlib round $round, before repair: electrical"
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+set electrical [sta::redirect_string_end]
+set drive_nets {}
+foreach line [split $electrical "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    puts "eco_kitlib: no pin $pin_name in the design"
+    exit 1
+  }
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set drive_nets [get_full_name $net] $net
+}
+set drive_count 0
+dict for {net_name net} $drive_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_kitlib_drive_${round}_$drive_count -net_name eco_kitlib_drive_net_${round}_$drive_count
+  puts "eco_kitlib: strong buffer on $net_name"
+  incr drive_count
+}
+puts "eco_kitlib round $round: $drive_count strong buffers on nets over the electrical limits"
+
 set slacks [upa_report_balance "round $round, before repair" $boundary_data_pins]
 
 # Repair works only on negative slack, so each boundary register gets setup uncertainty on
