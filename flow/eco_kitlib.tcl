@@ -123,27 +123,32 @@ upa_report "round $round, before repair"
 # last round, which checks the limits only before its own repair (u_tracker/threshold[18] at
 # 300.7 fF against 300 after the clean run of 7bee808). Each such net gets a strong buffer
 # beside its driver, placed later with the other new cells.
-puts "eco_kitlib round $round, before repair: electrical"
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -no_line_splits
-set electrical [sta::redirect_string_end]
-set drive_nets {}
-foreach line [split $electrical "\n"] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
+# signal nets over the slew or capacitance limit, by name
+proc upa_electrical_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set electrical [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $electrical "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "eco_kitlib: no pin $pin_name in the design"
+      exit 1
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [[$term getNet] getName] [get_nets -of_objects $pin]
   }
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    puts "eco_kitlib: no pin $pin_name in the design"
-    exit 1
-  }
-  set term [sta::sta_to_db_pin $pin]
-  if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] eq "CLOCK"} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  dict set drive_nets [get_full_name $net] $net
+  return $nets
 }
+
+puts "eco_kitlib round $round, before repair: electrical"
+set drive_nets [upa_electrical_nets]
 set drive_count 0
 dict for {net_name net} $drive_nets {
   set driver [[sta::sta_to_db_net $net] getFirstOutput]
@@ -256,6 +261,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
   set unfit 0
   set index [upa_placement_index $block $before]
+  set over_limit [upa_electrical_nets]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -265,7 +271,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {[[$inst getMaster] getName] eq $master} {
       continue
     }
-    if {[upa_fits $index $inst]} {
+    # a larger cell whose input puts its net over the limit is held like one that does not fit
+    # (an SRAM output at 64.15 fF against 64 under revision 0.1.4 on the first restart of 8491216)
+    set loads_over 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$term isInputSignal] && [dict exists $over_limit [$net getName]]} {
+        set loads_over 1
+      }
+    }
+    if {!$loads_over && [upa_fits $index $inst]} {
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
@@ -273,7 +288,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     lappend held $name
     incr unfit
   }
-  puts "eco_kitlib: setup pass $pass, $unfit resized cells did not fit in place and keep their size"
+  puts "eco_kitlib: setup pass $pass, $unfit resized cells did not fit in place or overloaded a net and keep their size"
   if {$unfit == 0} {
     break
   }
@@ -287,6 +302,7 @@ foreach name $held {
 }
 unset_clock_uncertainty -setup $boundary_clock_pins
 upa_report "round $round, after hold repair"
+puts "eco_kitlib round $round, after repair: [dict size [upa_electrical_nets]] nets over the electrical limits"
 upa_report_balance "round $round, after repair" $boundary_data_pins
 
 # new cells are legalized around the cells of the start database, which stay where they are
