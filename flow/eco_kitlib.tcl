@@ -166,21 +166,6 @@ puts "eco_kitlib round $round: $drive_count strong buffers on nets over the elec
 
 set slacks [upa_report_balance "round $round, before repair" $boundary_data_pins]
 
-# Repair works only on negative slack, so each boundary register gets setup uncertainty on
-# its clock pin that leaves exactly the floor of the spread target as zero slack. Setup repair
-# then lifts the low units to the floor, and hold repair, which keeps every setup slack it
-# sees, cannot take them below it again. The pin uncertainty's effect is measured on the
-# highest unit, since it replaces the clock's own uncertainty there.
-set highest [tcl::mathfunc::max {*}[dict values $slacks]]
-set floor [expr {$highest - $spread_target}]
-set highest_unit [lindex [dict keys $slacks] [lsearch -exact -real [dict values $slacks] $highest]]
-set_clock_uncertainty -setup 1.0 $boundary_clock_pins
-set probe [dict get [upa_boundary_slacks [dict create $highest_unit [dict get $boundary_data_pins $highest_unit]]] $highest_unit]
-set base [expr {1.0 - ($highest - $probe)}]
-set_clock_uncertainty -setup [expr {$floor + $base}] $boundary_clock_pins
-puts [format "eco_kitlib: stage boundary floor %.3f ns (highest %.3f less %.3f), %d clock pins at %.3f ns of setup uncertainty" \
-  $floor $highest $spread_target [llength $boundary_clock_pins] [expr {$floor + $base}]]
-
 # cells of the start database by row, with macros, their halos and placement blockages apart,
 # to find what a larger cell overlaps; new cells are placed later around them
 proc upa_placement_index {block before} {
@@ -249,58 +234,79 @@ proc upa_fits {index inst} {
   return 1
 }
 
-# The loss under the kit's revision is in cell delays behind loads whose upper capacitance
-# bounds add up, so the repair sizes drivers up and splits their loads (flow.mk gives the moves;
-# rebuffering is left out there). Smaller sizes,
-# pin swaps, clones and buffer removal are left out, and a larger cell that does not fit where
-# it stands goes back to its old size, is held, and the next pass repairs round it.
-set held {}
-set sequence $::env(UPA_KITLIB_SEQUENCE)
-for {set pass 1} {$pass <= 4} {incr pass} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
-  set unfit 0
-  set index [upa_placement_index $block $before]
-  set over_limit [upa_electrical_nets]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    set master [lindex [dict get $before $name] 1]
-    if {[[$inst getMaster] getName] eq $master} {
-      continue
-    }
-    # a larger cell whose input puts its net over the limit is held like one that does not fit
-    # (an SRAM output at 64.15 fF against 64 under revision 0.1.4 on the first restart of 8491216)
-    set loads_over 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$term isInputSignal] && [dict exists $over_limit [$net getName]]} {
-        set loads_over 1
-      }
-    }
-    if {!$loads_over && [upa_fits $index $inst]} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    set_dont_touch [get_cells $name]
-    lappend held $name
-    incr unfit
-  }
-  puts "eco_kitlib: setup pass $pass, $unfit resized cells did not fit in place or overloaded a net and keep their size"
-  if {$unfit == 0} {
-    break
-  }
-}
-puts "eco_kitlib: [llength $held] cells held at their size"
-upa_report "round $round, after setup repair"
+# The last round only mends the electrical limits that the timing rounds' reroutes leave, since
+# a net's coupling moves when its neighbours are routed again (an SRAM output at 64.15 fF against
+# 64 under revision 0.1.4 after the second round, on the restart of abf7afc).
+set timing_round [expr {$round <= $::env(UPA_KITLIB_TIMING_ROUNDS)}]
+if {$timing_round} {
+  # Repair works only on negative slack, so each boundary register gets setup uncertainty on
+  # its clock pin that leaves exactly the floor of the spread target as zero slack. Setup repair
+  # then lifts the low units to the floor, and hold repair, which keeps every setup slack it
+  # sees, cannot take them below it again. The pin uncertainty's effect is measured on the
+  # highest unit, since it replaces the clock's own uncertainty there.
+  set highest [tcl::mathfunc::max {*}[dict values $slacks]]
+  set floor [expr {$highest - $spread_target}]
+  set highest_unit [lindex [dict keys $slacks] [lsearch -exact -real [dict values $slacks] $highest]]
+  set_clock_uncertainty -setup 1.0 $boundary_clock_pins
+  set probe [dict get [upa_boundary_slacks [dict create $highest_unit [dict get $boundary_data_pins $highest_unit]]] $highest_unit]
+  set base [expr {1.0 - ($highest - $probe)}]
+  set_clock_uncertainty -setup [expr {$floor + $base}] $boundary_clock_pins
+  puts [format "eco_kitlib: stage boundary floor %.3f ns (highest %.3f less %.3f), %d clock pins at %.3f ns of setup uncertainty" \
+    $floor $highest $spread_target [llength $boundary_clock_pins] [expr {$floor + $base}]]
 
-repair_timing -hold -hold_margin $hold_margin
-foreach name $held {
-  unset_dont_touch [get_cells $name]
+  # The loss under the kit's revision is in cell delays behind loads whose upper capacitance
+  # bounds add up, so the repair sizes drivers up and splits their loads (flow.mk gives the moves;
+  # rebuffering is left out there). Smaller sizes,
+  # pin swaps, clones and buffer removal are left out, and a larger cell that does not fit where
+  # it stands goes back to its old size, is held, and the next pass repairs round it.
+  set held {}
+  set sequence $::env(UPA_KITLIB_SEQUENCE)
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $sequence \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down
+    set unfit 0
+    set index [upa_placement_index $block $before]
+    set over_limit [upa_electrical_nets]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        continue
+      }
+      set master [lindex [dict get $before $name] 1]
+      if {[[$inst getMaster] getName] eq $master} {
+        continue
+      }
+      # a larger cell whose input puts its net over the limit is held like one that does not fit
+      # (an SRAM output at 64.15 fF against 64 under revision 0.1.4 on the first restart of 8491216)
+      set loads_over 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$term isInputSignal] && [dict exists $over_limit [$net getName]]} {
+          set loads_over 1
+        }
+      }
+      if {!$loads_over && [upa_fits $index $inst]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set_dont_touch [get_cells $name]
+      lappend held $name
+      incr unfit
+    }
+    puts "eco_kitlib: setup pass $pass, $unfit resized cells did not fit in place or overloaded a net and keep their size"
+    if {$unfit == 0} {
+      break
+    }
+  }
+  puts "eco_kitlib: [llength $held] cells held at their size"
+  upa_report "round $round, after setup repair"
+
+  repair_timing -hold -hold_margin $hold_margin
+  foreach name $held {
+    unset_dont_touch [get_cells $name]
+  }
+  unset_clock_uncertainty -setup $boundary_clock_pins
 }
-unset_clock_uncertainty -setup $boundary_clock_pins
 upa_report "round $round, after hold repair"
 puts "eco_kitlib round $round, after repair: [dict size [upa_electrical_nets]] nets over the electrical limits"
 upa_report_balance "round $round, after repair" $boundary_data_pins

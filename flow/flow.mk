@@ -185,7 +185,9 @@ eco:
 # again. The start variant's database stays as it is.
 KITLIB_START ?= base_eco
 KITLIB_VARIANT ?= kitlib
-KITLIB_ROUNDS ?= 2
+# timing rounds, then one round for the electrical limits alone
+KITLIB_ROUNDS ?= 3
+KITLIB_TIMING_ROUNDS ?= 2
 KITLIB_REVISION = 0.1.4
 KITLIB_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 KITLIB_START_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/upa/$(KITLIB_START)
@@ -220,7 +222,8 @@ eco-kitlib:
 	    RUN_LOG_NAME_STEM=6_eco_kitlib_$$round UPA_ECO_ROUND=$$round \
 	    UPA_ECO_SPEF=$(KITLIB_RESULTS)/6_eco_round$$round UPA_KITLIB_REVISION=$(KITLIB_REVISION) \
 	    UPA_KITLIB_SETUP_MARGIN=$(KITLIB_SETUP_MARGIN) UPA_KITLIB_HOLD_MARGIN=$(KITLIB_HOLD_MARGIN) \
-	    UPA_KITLIB_SPREAD=$(KITLIB_SPREAD) UPA_KITLIB_SEQUENCE=$(KITLIB_SEQUENCE) || exit 1; \
+	    UPA_KITLIB_SPREAD=$(KITLIB_SPREAD) UPA_KITLIB_SEQUENCE=$(KITLIB_SEQUENCE) \
+	    UPA_KITLIB_TIMING_ROUNDS=$(KITLIB_TIMING_ROUNDS) || exit 1; \
 	  rm -f $(KITLIB_RESULTS)/6_eco_round$${round}_*.spef; \
 	done
 	$(KITLIB_ORFS) do-6_final.sdc do-6_report do-gds
