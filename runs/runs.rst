@@ -564,3 +564,23 @@ Runs
      -
      -
      - release_1_2_first_run.rst
+   * - reset mend, clean run (stopped after the kit-library ECO)
+     - 7bee808
+     - kit-library ECO's GDS; electrical failed on u_tracker/threshold[18] (300.7 fF against 300) under both revisions
+     - +0.115 (0.1.3), -0.014 (0.1.4), func, slow, before the kit ECO (sign-off timing alone)
+     -
+     - +0.056 (0.1.3), +0.027 (0.1.4)
+     - 0
+     - 0 (router)
+     -
+     - release_1_2.rst
+   * - reset mend, kit-library ECO restarted from that run's base ECO
+     - abf7afc
+     - GDS; SIGNOFF FAIL under both (rtl; 0.1.4 also electrical, an SRAM output at 64.15 fF against 64), own checks pass, views-compare fails on scan_in_9
+     - +0.116 (0.1.3), +0.087 (0.1.4), func, slow
+     - 0.00
+     - +0.074 (0.1.3), +0.053 (0.1.4)
+     - 0
+     - 0 (DRC deck)
+     - 1,525,313
+     - release_1_2.rst

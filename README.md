@@ -14,7 +14,20 @@ asynchronous 50 MHz fabric clock. The block holds eight kit SRAMs.
 
 ## Targets and results
 
-The block is **signed off** with the flow's Liberty on the release machine:
+Since releases 1.0 and 1.1, the RTL has been mended so that the resets meet the
+clocks only on their edges (013b368 to 046796f): `rst_n` and both link resets are sampled as data,
+so no SRAM input and no FIFO storage write changes between clock edges, and
+`hresetn` is timed as an AHB-Lite input with recovery and removal at every
+`hclk` register that it clears. The mended RTL is laid out but **not signed
+off**: on the kit-library ECO's database of the clean run of 7bee808
+(restarted from its base ECO with the ECO of abf7afc), both sign-off
+configurations passed 28 groups and failed the rtl group, and revision 0.1.4
+also failed the electrical group on one SRAM output (64.15 fF against 64);
+every own check passed and the views missed their bound on one port
+(runs/release_1_2.rst). The figures below are those of the releases, on the
+RTL before the mend.
+
+The RTL before the mend is **signed off** with the flow's Liberty on the release machine:
 one `make signoff` of commit 63d3d19 on a clean checkout, in one piece with no
 step by hand, gave SIGNOFF PASS (28 groups) from the sign-off command, and
 every one of the project's own checks passed in the same run
@@ -134,13 +147,19 @@ Open:
   (`5_1_grt` 9b3e2cd1..., every stage before it equal to the release's);
   the cause was not found (runs/rebuild.rst, runs/kitlib_eco.rst,
   runs/release_1_2_first_run.rst).
-- release 1.2: the kit-library ECO closes this machine's rebuild under both
-  Liberty revisions, but no clean `make signoff` of one commit has run it to
-  the end, and `--release` has not been run from such a run. The first clean
-  run (578c0f6) stopped in the ECO's rebuffering (RSZ-0074); the ECO without
-  rebuffering (2589082) repaired and routed that run's database with no violation in
-  a scratch checkout, and the sign-off has not judged the result. Release 1.1 itself still misses setup by 0.008 ns under revision
-  0.1.4 (runs/library_revision.rst).
+- the mended RTL's sign-off: the rtl group fails under both configurations
+  (4,704 registers' next states differ from the RTL, through 41 RTL and 28
+  netlist registers that the check cannot pair, while equiv and gatesim pass;
+  cause not found), the electrical group under 0.1.4 on one SRAM output
+  that the kit-library ECO's second round left at 64.15 fF (a third,
+  electrical-only round in f439cc9 is not yet judged), and the views' `scan_in_9`
+  arc at 155 ps pessimistic against 100 ps (runs/release_1_2.rst).
+- release 1.2: no clean `make signoff` of one commit has passed, and
+  `--release` and the kit's extra DRC rules have not run on the mended RTL's
+  layout. The first clean run (578c0f6) stopped in the ECO's rebuffering
+  (RSZ-0074, runs/release_1_2_first_run.rst); the clean runs of 7bee808 and
+  8491216 were stopped for the faults above. Release 1.1 itself still misses
+  setup by 0.008 ns under revision 0.1.4 (runs/library_revision.rst).
 - the stage balance of release 1.1 has 0.068 ns in hand, since its ECO's hold
   repair does not see the boundaries (runs/balanced_run.rst); the kit-library
   ECO keeps a floor at the boundaries and leaves 0.297 ns.
