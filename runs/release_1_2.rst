@@ -250,7 +250,16 @@ Third fix
 
 f439cc9 adds a third round to the kit-library ECO that extracts the second round's routing
 again and only places strong buffers on nets over the limits. Its restart from the same
-``base_eco`` folder started at 04:00 UTC and had not ended at the time of this record.
+``base_eco`` folder started at 04:00 UTC. Rounds 1 and 2 repeated the restart of abf7afc, and
+round 3 found nothing to mend::
+
+    eco_kitlib round 3: 0 strong buffers on nets over the electrical limits
+    eco_kitlib round 3: 0 cells added (), 0 resized, 0 nets to route again (0 of them unrouted by this stage)
+
+So the flow's timer, on its own extraction of the routed result, does not see the SRAM output
+over 64 fF where the sign-off reads 64.15 fF; the difference between the two was not measured.
+The third round does not mend this pin, and its sign-off had not ended at the time of this
+record.
 
 Not done
 --------
@@ -259,6 +268,6 @@ Release 1.2 was not made. No clean ``make signoff`` of one commit has passed; th
 7bee808 and 8491216 were stopped (the first after its kit-library ECO, the second in its first
 hour), ``--release`` and ``make extra-drc`` did not run, and ``runs/signoff.csv`` still holds
 the figures of the earlier kit ECO run. Open on the mended RTL: the rtl group under both
-configurations, the electrical group under 0.1.4 (until the third round is judged), and the
+configurations, the electrical group under 0.1.4 on the SRAM output, and the
 views' ``scan_in_9`` arc at 155 ps pessimistic against 100 ps. The README's results table and
 the integration notes' figures remain those of the earlier database.

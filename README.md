@@ -151,8 +151,9 @@ Open:
   (4,704 registers' next states differ from the RTL, through 41 RTL and 28
   netlist registers that the check cannot pair, while equiv and gatesim pass;
   cause not found), the electrical group under 0.1.4 on one SRAM output
-  that the kit-library ECO's second round left at 64.15 fF (a third,
-  electrical-only round in f439cc9 is not yet judged), and the views' `scan_in_9`
+  that the kit-library ECO's second round left at 64.15 fF (the third,
+  electrical-only round of f439cc9 found no net over the limits on its
+  restart, so the flow's timer does not see this pin over), and the views' `scan_in_9`
   arc at 155 ps pessimistic against 100 ps (runs/release_1_2.rst).
 - release 1.2: no clean `make signoff` of one commit has passed, and
   `--release` and the kit's extra DRC rules have not run on the mended RTL's
