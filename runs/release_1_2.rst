@@ -208,8 +208,15 @@ The rtl group failed under both::
 
 The equiv group (final netlist against synthesis) and gatesim (every bench run on both netlists)
 passed, so the difference lies between the RTL as the check reads it and the flow's synthesis of
-it, through registers that the check could not pair. The cause was not found in this session.
-Release 1.1 passed this group on the RTL before the mend.
+it, through registers that the check could not pair. The group alone on the synthesized netlist
+(``1_synth.odb`` of ``make synth``, with a scratch copy of the configuration that leaves out the
+``[[inserted]]`` scan ports, which that netlist lacks) gives the same failure on the mended RTL
+(4,704 registers, the same unpaired names) and passes on the RTL of 90610ed, before the mend
+(7 of 7 items, 13 of 29,192 points on random cycles), with the same sign-off command. So the
+mend is what the check cannot follow. The unpaired registers are ones that synthesis merges
+(the top bits of a Gray and a binary pointer, duplicated rotation registers in ``u_stage5``); a
+likely cause is that these registers are no longer cleared by the reset port directly, which
+the check may need to pair merged registers, but that was not tested.
 
 The own checks on that database passed under both revisions: latency 2,088 slots, four-state,
 scan shift (10 chains, 8,897 flops), floorplan (60.0% of the core), and

@@ -150,7 +150,8 @@ Open:
 - the mended RTL's sign-off: the rtl group fails under both configurations
   (4,704 registers' next states differ from the RTL, through 41 RTL and 28
   netlist registers that the check cannot pair, while equiv and gatesim pass;
-  cause not found), the electrical group under 0.1.4 on one SRAM output
+  the same failure shows on the synthesized netlist of the mended RTL and not
+  on that of the RTL before the mend, cause not found), the electrical group under 0.1.4 on one SRAM output
   that the kit-library ECO's second round left at 64.15 fF (the third,
   electrical-only round of f439cc9 found no net over the limits on its
   restart, so the flow's timer does not see this pin over), and the views' `scan_in_9`
