@@ -504,7 +504,9 @@ positive, so a negative slope sum calls for a larger offset. This holds while
 ``|k_s x e| < 1024`` for every pilot of the modem, e being the remaining delay
 in samples. Farther off, a term changes sign, so the host seeds each modem
 within ``1024 / max|k_s|`` samples of its delay. Otherwise the tracker can hold
-the modem off its delay or drive it away.
+the modem off its delay or drive it away. A slope term is zero where
+``|dim| <= 2^(SD - 1)``, so near the edge of the range, or with weak pilots, the
+slope sum can be zero and the offset then stays.
 
 Minislot accumulator
 --------------------
