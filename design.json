@@ -50,7 +50,8 @@
       "+test=enable",
       "+test=strobes",
       "+test=irregular",
-      "+test=reset_pins"
+      "+test=reset_pins",
+      "+test=short_fabric_reset"
     ]
   },
   "spec": "doc/specification.rst",

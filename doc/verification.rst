@@ -215,6 +215,18 @@ Frames have K = 6 wherever the item allows it, so that each run is short.
        edge of its own clock, and a FIFO word published by a push unchanged
        since the edge before
      - Kakinada-UPA specification (Clocks and resets, Resets)
+   * - ``short_fabric_reset``
+     - ``hresetn`` alone for the 40 ns minimum, low at two rising ``hclk``
+       edges and released in step with the second, five times with the link
+       idle, each followed in the first cycle by one transfer: a posted
+       ``THRESHOLD`` write, a seed, a ``LINK`` read, a ``PREFIX`` read and an
+       ``IRQ_ENABLE`` write
+     - ERROR for the core accesses and the old value in the register each
+       addressed, ``CORE_READY`` read as 0 in the first cycle and 1 again
+       within 20 ``hclk`` cycles, the fabric accesses taken with no wait
+       state, interrupt status and enable at reset values
+     - Kakinada-UPA specification (Clocks and resets, Resets), Kakinada-UPA
+       interface (AHB-Lite transfers, Where requests meet)
    * - ``enable``
      - ``ENABLE`` cleared 1,000 slots after a frame's last sample and again in
        the middle of a frame, a frame strobe while disabled, K and prefix
@@ -355,6 +367,14 @@ Host records run in file order.
      - assert ``hresetn`` for N ``hclk`` cycles or ``rst_n`` for N ``clk``
        cycles, asynchronously, and release on a clock edge. The next record
        starts in the first ``hclk`` cycle after the release.
+   * - ``hreset_edge N``
+     - assert ``hresetn`` just after a rising ``hclk`` edge and release it
+       just after the Nth edge that follows, so that it is low at exactly N
+       edges. The next record starts in the first ``hclk`` cycle after the
+       release.
+   * - ``ready N``
+     - read ``LINK`` until ``CORE_READY`` is 1, and fail if that takes more
+       than N ``hclk`` cycles from the last ``hresetn`` release
    * - ``creset_at S N``, ``hreset_at T N``
      - from a process of its own while the host records go on, assert
        ``rst_n`` 7.5 ns after the first ``clk`` edge at slot S, for N ``clk``

@@ -38,6 +38,8 @@ module upa_tb;
   localparam int OP_TEST_MODE = 22;
   localparam int OP_CORE_RESET_AT = 23;
   localparam int OP_FABRIC_RESET_AT = 24;
+  localparam int OP_FABRIC_RESET_EDGE = 25;
+  localparam int OP_READY = 26;
 
   // expected responses
   localparam logic [2:0] OKAY = 3'd0;
@@ -154,6 +156,7 @@ module upa_tb;
   bit          page_open = 1'b0;
   int          page_fetches = 0;
   int          fabric_resets = 0;
+  realtime     fabric_release = 0;
 
   upa dut (
     .clk           (clk),
@@ -446,7 +449,7 @@ module upa_tb;
           count = $sscanf(line, "%s %d %d %h %h", keyword, a, b, c, d);
           add_command(OP_IRQ, line_number, a, b, c, d, OKAY, "");
         end
-        "slot", "deadline", "release", "loop_slot", "hreset", "creset", "test_mode": begin
+        "slot", "deadline", "release", "loop_slot", "hreset", "hreset_edge", "ready", "creset", "test_mode": begin
           count = $sscanf(line, "%s %d", keyword, a);
           case (keyword)
             "slot": value = OP_SLOT;
@@ -454,6 +457,8 @@ module upa_tb;
             "release": value = OP_RELEASE;
             "loop_slot": value = OP_LOOP_SLOT;
             "hreset": value = OP_FABRIC_RESET;
+            "hreset_edge": value = OP_FABRIC_RESET_EDGE;
+            "ready": value = OP_READY;
             "test_mode": value = OP_TEST_MODE;
             default: value = OP_CORE_RESET;
           endcase
@@ -815,6 +820,27 @@ module upa_tb;
       begin
         @(posedge hclk);
         hresetn <= 1'b1;
+        fabric_release = $realtime;
+      end
+    join_none
+  endtask
+
+  // hresetn moves by nonblocking assignments on rising edges, so the edge before the fall still sees
+  // it high and the reset is low at exactly the given number of edges, 40 ns for two
+  task automatic fabric_reset_edges(int edges);
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    flush <= 1'b1;
+    fabric_resets++;
+    expect_q.delete();
+    repeat (edges - 1) @(posedge hclk);
+    @(negedge hclk);
+    flush = 1'b0;
+    fork
+      begin
+        @(posedge hclk);
+        hresetn <= 1'b1;
+        fabric_release = $realtime;
       end
     join_none
   endtask
@@ -866,6 +892,7 @@ module upa_tb;
     flush = 1'b0;
     @(posedge hclk);
     hresetn <= 1'b1;
+    fabric_release = $realtime;
   end
 
   // host script
@@ -875,6 +902,7 @@ module upa_tb;
     int tries;
     int largest;
     int counted;
+    int cycles;
     loop_start = -1;
     loop_limit = 0;
     current = 0;
@@ -930,6 +958,20 @@ module upa_tb;
             fail($sformatf("%0d interrupts raised, %0d expected", irq_rises, irq_consumed));
         end
         OP_FABRIC_RESET: fabric_reset(int'(command_a[current]));
+        OP_FABRIC_RESET_EDGE: fabric_reset_edges(int'(command_a[current]));
+        OP_READY: begin
+          drain();
+          do read_now(LINK, OKAY, 32'd0, 32'd0);
+          while ((last_error || !last_data[0]) && $realtime - fabric_release < command_a[current] * 20.0);
+          cycles = int'(($realtime - fabric_release) / 20.0);
+          if (last_error || !last_data[0])
+            fail($sformatf("CORE_READY still 0 %0d hclk cycles after hresetn release", cycles));
+          else if (cycles > int'(command_a[current]))
+            fail($sformatf("CORE_READY 1 only %0d hclk cycles after hresetn release, at most %0d expected", cycles,
+                           command_a[current]));
+          else
+            $display("%0t, CORE_READY 1 within %0d hclk cycles of hresetn release", $time, cycles);
+        end
         OP_TEST_MODE: begin
           drain();
           test_mode = command_a[current][0];
@@ -1008,6 +1050,7 @@ module upa_tb;
       begin
         @(posedge hclk);
         hresetn <= 1'b1;
+        fabric_release = $realtime;
       end
     join_none
 

@@ -64,6 +64,10 @@ POINTS = 2048
 RESULTS_AFTER_END = 2112 + 120
 FIRST_READ_AFTER_START = 2047 - 80
 
+# The interface gives only a few hclk cycles from hresetn release to CORE_READY, so the bench allows
+# a generous bound.
+READY_AFTER_FABRIC_RESET = 20
+
 
 def fft_width():
     text = (ROOT / "rtl" / "upa_pkg.sv").read_text()
@@ -1136,6 +1140,64 @@ def reset_pins(case):
     case.finish()
 
 
+def short_fabric_reset(case):
+    # the shortest hresetn, low at two rising hclk edges, with the link idle before it and one
+    # transfer in the first cycle after its release
+    threshold = 0x123456
+    prefix = 200
+    seeded = OFFSET + 4 * 37
+    offset = 0x5A3
+    case.stop = 1000
+    case.begin()
+    case.write(THRESHOLD, threshold)
+    case.write(PREFIX, prefix)
+    case.write(seeded, offset)
+    case.read(THRESHOLD, threshold)
+    case.read(PREFIX, prefix)
+    case.read(seeded, offset)
+
+    def reset(text):
+        case.phase(text)
+        case.line("sync")
+        case.line("hreset_edge 2")
+
+    def ready():
+        case.line(f"ready {READY_AFTER_FABRIC_RESET}")
+        case.read(IRQ_ENABLE, 0)
+        case.read(IRQ_STATUS, 0, 0x103)
+        case.write(IRQ_ENABLE, FRAME_DONE | OVERRUN)
+
+    reset("short fabric reset, posted register write")
+    case.write(THRESHOLD, 0xEDCBA9, "e")
+    ready()
+    case.read(THRESHOLD, threshold)
+
+    reset("short fabric reset, seed")
+    case.write(seeded, 0xA5C, "e")
+    ready()
+    case.read(seeded, offset)
+
+    reset("short fabric reset, LINK read")
+    case.read(LINK, 0, 0x1, "z")
+    ready()
+
+    reset("short fabric reset, core register read")
+    case.peek(PREFIX, "e")
+    ready()
+    case.read(PREFIX, prefix)
+
+    reset("short fabric reset, fabric register write")
+    case.write(IRQ_ENABLE, FRAME_DONE, "z")
+    case.read(IRQ_ENABLE, FRAME_DONE)
+    case.line(f"ready {READY_AFTER_FABRIC_RESET}")
+    case.read(THRESHOLD, threshold)
+    case.read(seeded, offset)
+    case.write(THRESHOLD, 0xEDCBA9)
+    case.read(THRESHOLD, 0xEDCBA9)
+    case.status(0, ERRORS | BUSY)
+    case.line("noirq")
+
+
 RUNS = [("workload", 0x2468ACE1, workload),
         ("limits", 0x13579BDF, limits),
         ("pilots", 0x0BADCAFE, pilots),
@@ -1145,7 +1207,8 @@ RUNS = [("workload", 0x2468ACE1, workload),
         ("enable", 0x0E0AB1E0, enable),
         ("strobes", 0x51B0E5, strobes),
         ("irregular", 0x1EE7BEEF, irregular),
-        ("reset_pins", 0x0E5E7ED6, reset_pins)]
+        ("reset_pins", 0x0E5E7ED6, reset_pins),
+        ("short_fabric_reset", 0x40A5E7, short_fabric_reset)]
 
 
 def main():
