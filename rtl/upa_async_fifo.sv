@@ -32,19 +32,14 @@ module upa_async_fifo #(
   logic [ADDRESS_WIDTH:0] read_pointer_seen;
 
   // write side
-  always_comb begin
-    write_pointer[ADDRESS_WIDTH] = write_gray[ADDRESS_WIDTH];
-    for (int i = ADDRESS_WIDTH - 1; i >= 0; i--) begin
-      write_pointer[i] = write_pointer[i+1] ^ write_gray[i];
-    end
-  end
-
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_pointer <= '0;
       write_gray <= '0;
     end else if (write_push) begin
+      write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
