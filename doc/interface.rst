@@ -262,8 +262,9 @@ Where requests meet
        again. After ``hresetn`` alone, an access that the core had already
        taken is completed and its response is dropped.
    * - first cycle after ``hresetn`` release
-     - A fabric register access is taken normally. A core access gets ERROR
-       until ``CORE_READY`` is 1, which takes a few ``hclk`` cycles.
+     - A fabric register access is taken normally, and ``LINK`` reads
+       ``CORE_READY`` as 0. A core access gets ERROR until ``CORE_READY`` is
+       1, which takes a few ``hclk`` cycles.
    * - first cycle after ``rst_n`` release
      - The first sample accepted is the one captured at the third rising
        ``clk`` edge after ``rst_n`` rises, or the fourth where the release

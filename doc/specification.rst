@@ -112,7 +112,10 @@ synchronizer, so no SRAM input changes except on a ``clk`` edge. ``clk`` must
 run while ``rst_n`` is low. ``hresetn`` resets the fabric side. It is released
 in step with ``hclk`` as AMBA requires, so every register of the AHB-Lite
 slave, the interrupt status and enable take it directly, and a transfer in the
-first cycle after its release is taken.
+first cycle after its release is taken. In the first two ``hclk`` cycles after
+the release the slave reads ``CORE_READY`` as 0 and takes no frame-done or
+page-live event, because after the shortest ``hresetn`` the fabric side of the
+link is cleared only on the first edge after the release.
 
 The link between the domains (both FIFOs with their pointer synchronizers,
 ``CORE_READY``, the frame-done request and acknowledge, and the page-live

@@ -34,6 +34,11 @@ module upa_ahb
 
   localparam logic [31:0] IDENTITY = {16'h5550, 8'd1, 8'(FFT_WIDTH)};
 
+  logic [1:0]  link_settle;
+  logic        link_ready;
+  logic        link_frame_done;
+  logic        link_page_live;
+
   logic        take;
   logic        word_access;
   logic        fabric_space;
@@ -76,6 +81,23 @@ module upa_ahb
   logic        irq_done_page;
   logic [1:0]  irq_enable;
 
+  // link state after hresetn
+  // the link's fabric side is cleared from a synchronized copy of hresetn, on the third hclk
+  // edge after it falls, while these registers leave reset on the first edge after its release.
+  // its state is ignored for two edges after that, so a short hresetn cannot leave an access
+  // acting on a link that is about to be cleared
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      link_settle <= 2'b00;
+    end else begin
+      link_settle <= {link_settle[0], 1'b1};
+    end
+  end
+
+  assign link_ready = core_ready & link_settle[1];
+  assign link_frame_done = frame_done & link_settle[1];
+  assign link_page_live = page_live & link_settle[1];
+
   // address phase decode
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -91,9 +113,9 @@ module upa_ahb
   assign fetch_access = ahb_hwrite ? bank_space & ahb_haddr[2] : register_space | offset_space | bank_space | table_space;
 
   // the held word is the lower half read just before, so its address is still in request_address
-  assign held_hit = !ahb_hwrite & bank_space & ahb_haddr[2] & held_valid & (ahb_haddr[11:3] == request_address[9:1]) & core_ready & !page_live;
+  assign held_hit = !ahb_hwrite & bank_space & ahb_haddr[2] & held_valid & (ahb_haddr[11:3] == request_address[9:1]) & link_ready & !link_page_live;
 
-  assign refused = !word_access | !(fabric_access | posted_access | fetch_access) | ((posted_access | fetch_access) & !core_ready);
+  assign refused = !word_access | !(fabric_access | posted_access | fetch_access) | ((posted_access | fetch_access) & !link_ready);
 
   // request fifo space, also after a posted write that is pushed on this edge
   assign room = !request_used[1];
@@ -115,7 +137,7 @@ module upa_ahb
       if (ahb_hresp) begin
         hreadyout_next = 1'b1;
         hresp_next = 1'b1;
-      end else if (!core_ready) begin
+      end else if (!link_ready) begin
         hresp_next = 1'b1;
         posted_next = 1'b0;
         request_next = 1'b0;
@@ -184,7 +206,7 @@ module upa_ahb
       2'd0: fabric_read_data = IDENTITY;
       2'd1: fabric_read_data = {23'd0, done_page_next, 6'd0, status_next};
       2'd2: fabric_read_data = {30'd0, enable_next};
-      default: fabric_read_data = {31'd0, core_ready};
+      default: fabric_read_data = {31'd0, link_ready};
     endcase
   end
 
@@ -199,15 +221,15 @@ module upa_ahb
   // held upper half
   // the response of a lower half stays in the fifo until the next access or a
   // page becoming live releases it; no other response can arrive meanwhile
-  assign held_load = response_taken & !response_error & lower_fetch & !page_live;
-  assign held_release = held_valid & (take | page_live);
+  assign held_load = response_taken & !response_error & lower_fetch & !link_page_live;
+  assign held_release = held_valid & (take | link_page_live);
   assign response_pop = (response_taken & !held_load) | held_release;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= held_load | (held_valid & core_ready & !page_live & !take);
+      held_valid <= held_load | (held_valid & link_ready & !link_page_live & !take);
     end
   end
 
@@ -224,10 +246,10 @@ module upa_ahb
 
   // interrupt
   assign status_clear = status_write ? ahb_hwdata[1:0] : 2'b00;
-  assign status_next[0] = frame_done | (irq_frame_done & !status_clear[0]);
-  assign status_next[1] = (frame_done & irq_frame_done) | (irq_overrun & !status_clear[1]);
+  assign status_next[0] = link_frame_done | (irq_frame_done & !status_clear[0]);
+  assign status_next[1] = (link_frame_done & irq_frame_done) | (irq_overrun & !status_clear[1]);
   assign enable_next = enable_write ? ahb_hwdata[1:0] : irq_enable;
-  assign done_page_next = frame_done ? done_page : irq_done_page;
+  assign done_page_next = link_frame_done ? done_page : irq_done_page;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
