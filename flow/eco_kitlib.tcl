@@ -144,8 +144,32 @@ proc upa_electrical_nets {} {
     }
     dict set nets [[$term getNet] getName] [get_nets -of_objects $pin]
   }
+
+  # the report above takes one transition's pin capacitance and misses an SRAM output that
+  # sign-off, on the larger one, reads over its limit (64.15 fF against 64 after the restart of
+  # abf7afc), so SRAM outputs are held to the limit on the net's largest capacitance
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -of_objects [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]]
+      foreach scene [sta::scenes] {
+        if {[$net capacitance [sta::find_scene $scene] max] > $::upa_sram_cap_limit} {
+          dict set nets [[$term getNet] getName] $net
+        }
+      }
+    }
+  }
   return $nets
 }
+
+# every SRAM output's Liberty limit, in farads, less 1% for the coupling that later reroutes of
+# its neighbours add
+set ::upa_sram_cap_limit [expr {0.064e-12 * 0.99}]
 
 puts "eco_kitlib round $round, before repair: electrical"
 set drive_nets [upa_electrical_nets]
