@@ -117,7 +117,8 @@ views-guard:
 	    $(VIEWS_DIR)/$$name.lib $(VIEWS_DIR)/$${name}_early.lib \
 	    --flat $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_ideal.tsv $(VIEWS_DIR)/compare/flat_$${corner}_$${mode}_sdc.tsv \
 	    --model $(VIEWS_DIR)/compare/raw_$${corner}_$${mode}_ideal.tsv $(VIEWS_DIR)/compare/raw_$${corner}_$${mode}_sdc.tsv \
-	    --sdc $(VIEWS_DIR)/compare/upa_$${mode}_flat_$$corner.sdc || exit 1; \
+	    --sdc $(VIEWS_DIR)/compare/upa_$${mode}_flat_$$corner.sdc \
+	    --slews $(VIEWS_DIR)/compare/raw_$${corner}_$${mode}_slews.tsv || exit 1; \
 	done; done
 	python3 $(UPA_ROOT)/scripts/compare_views.py $(VIEWS_DIR) --model raw --report \
 	  > $(VIEWS_DIR)/compare/raw.rst 2> $(VIEWS_DIR)/compare/raw.log

@@ -165,3 +165,19 @@ foreach drive {ideal sdc} {
   close $stream
   puts "compare-views: wrote $views/compare/${subject}_${label}_$drive.tsv"
 }
+
+# input slews under the constraints' driver, which index the model's input constraints
+set stream [open $views/compare/${subject}_${label}_slews.tsv w]
+puts $stream [join {port rise_max fall_max rise_min fall_min} \t]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clocks || [get_property $port direction] ne "input"} {
+    continue
+  }
+  set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    format %.5f [get_property $port $property]
+  }]
+  puts $stream [join [list $name {*}$slews] \t]
+}
+close $stream
+puts "compare-views: wrote $views/compare/${subject}_${label}_slews.tsv"

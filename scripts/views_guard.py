@@ -26,6 +26,7 @@ GUARDS = {
 SETUP = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
 HOLD = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
 EDGES = {"rising_edge", "falling_edge"}
+SLEW_TEMPLATE = "constraint_slew"
 
 
 class Group:
@@ -98,6 +99,41 @@ def shift_values(group, amount, limit=None):
     sys.exit(f"views-guard: no values in {group.head}")
 
 
+def read_slews(path):
+    """Input slews under the constraints' driver, by port and by transition and side."""
+    if not path.exists():
+        sys.exit(f"views-guard: no {path}")
+    slews = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["port", "rise_max", "fall_max", "rise_min", "fall_min"]:
+        sys.exit(f"views-guard: {path} does not start with the expected header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            values = [float(field) for field in fields[1:]]
+        except ValueError:
+            values = []
+        if len(fields) != 5 or len(values) != 4:
+            sys.exit(f"views-guard: {path}:{number}: line not understood")
+        slews[fields[0]] = dict(zip(["rise_max", "fall_max", "rise_min", "fall_min"], values))
+    return slews
+
+
+def slew_table(group, slew, low, high):
+    # a scalar constraint made a table on the constrained pin's slew: the scalar plus low at no
+    # slew and plus high at the driver's
+    if not group.head.startswith(f"{group.kind()}(scalar)"):
+        sys.exit(f"views-guard: {group.head} is not a scalar")
+    base = table(group)
+    if len(base) != 1:
+        sys.exit(f"views-guard: {group.head} holds {len(base)} values")
+    indent = next(item for item in group.items if isinstance(item, str) and "values" in item)
+    indent = indent[:len(indent) - len(indent.lstrip())]
+    group.head = f"{group.kind()}({SLEW_TEMPLATE})"
+    group.items = [f'{indent}index_1("0.00000, {slew:.5f}");',
+                   f'{indent}values("{base[0] + low:.5f}, {base[0] + high:.5f}");']
+
+
 def table(group):
     for item in group.items:
         if isinstance(item, str) and "values" in item:
@@ -113,6 +149,7 @@ def main():
     parser.add_argument("--flat", type=Path, nargs=2, required=True, help="flat timing, ideal and sdc drive")
     parser.add_argument("--model", type=Path, nargs=2, required=True, help="the raw model, ideal and sdc drive")
     parser.add_argument("--sdc", type=Path, required=True, help="constraints of the comparison, for the derates")
+    parser.add_argument("--slews", type=Path, required=True, help="input slews of the raw model under the driver")
     arguments = parser.parse_args()
 
     text = arguments.sdc.read_text()
@@ -123,10 +160,11 @@ def main():
             sys.exit(f"views-guard: no -{way} derate in {arguments.sdc}")
         derates[way] = float(match.group(1))
 
-    # measured difference, model less flat slack, the larger of the two drives
+    # measured difference, model less flat slack, the larger of the two drives, and each drive's
     difference = {}
+    by_drive = ({}, {})
     directions = {}
-    for flat_path, model_path in zip(arguments.flat, arguments.model):
+    for drive, (flat_path, model_path) in enumerate(zip(arguments.flat, arguments.model)):
         flat, flat_ports = read_slacks(flat_path)
         model, model_ports = read_slacks(model_path)
         directions.update(flat_ports)
@@ -135,8 +173,10 @@ def main():
                 value = model[key] - slack
             else:
                 value = None
+            by_drive[drive][key] = value
             if key not in difference or difference[key] is None or (value is not None and value > difference[key]):
                 difference[key] = value
+    slews = read_slews(arguments.slews)
 
     root = parse(arguments.raw)
     libraries = root.groups("library")
@@ -179,6 +219,15 @@ def main():
                 timing.items.append(added)
         difference[(port, side, transition, clock)] = difference[(port, side, other, clock)]
 
+    # the template of the constraints on the constrained pin's slew, after the library's own
+    templates = [item for item in libraries[0].groups("lu_table_template")]
+    if not templates:
+        sys.exit(f"views-guard: no lu_table_template in {arguments.raw}")
+    template = Group(f"lu_table_template({SLEW_TEMPLATE})", templates[-1].indent)
+    inner = templates[-1].indent + "  "
+    template.items = [f"{inner}variable_1 : constrained_pin_transition;", f'{inner}index_1("0.00000, 1.00000");']
+    libraries[0].items.insert(libraries[0].items.index(templates[-1]) + 1, template)
+
     applied = []
     early_shifts = {}
     for (port, side, transition, clock), value in sorted(difference.items()):
@@ -195,9 +244,19 @@ def main():
                     and (clock == "bound" or timing.attribute("related_pin") == clock)]
             if not arcs:
                 sys.exit(f"views-guard: {port} has no {side} arc to {clock} in {arguments.raw}")
+            # The port's slew is 0 with no driver and slews[...] with the constraints' one. Where
+            # the driver adds to the difference, the constraint becomes a table on that slew with
+            # each drive's own difference, since one value would leave the other drive as
+            # pessimistic as the two drives part.
+            ideal = by_drive[0].get((port, side, transition, clock))
+            driven = by_drive[1].get((port, side, transition, clock))
+            slew = slews.get(port, {}).get(f"{transition}_{side}")
             for timing in arcs:
                 for constraint in timing.groups(f"{transition}_constraint"):
-                    shift_values(constraint, value + guard)
+                    if ideal is None or driven is None or slew is None or slew < 0.002 or driven <= ideal:
+                        shift_values(constraint, value + guard)
+                    else:
+                        slew_table(constraint, slew, ideal + guard, driven + guard)
         else:
             arcs = [timing for timing in pin.groups("timing") if timing.attribute("timing_type") in EDGES
                     and (clock == "bound" or timing.attribute("related_pin") == clock)]
@@ -228,7 +287,9 @@ def main():
         "/* Written by scripts/views_guard.py from the model of write_timing_model. Each arc carries",
         "   the difference between the model and flat timing of the routed block, measured by",
         "   scripts/compare_views.tcl with the chip's derates (-early %.2f, -late %.2f) and the ports" % (derates["early"], derates["late"]),
-        "   driven by no cell and as in the constraints, the larger of the two, plus a guard.",
+        "   driven by no cell and as in the constraints, the larger of the two, plus a guard. An input",
+        "   constraint that the driver makes larger is a table on the pin's slew instead, with each",
+        "   drive's own difference.",
         "   Guard by port group (ns):",
     ] + [f"     {name:<20} {value:.3f}" for name, value in GUARDS.items()]
     write(root, arguments.output, header + [
