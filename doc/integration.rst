@@ -871,8 +871,11 @@ high, so neither pin has an arc. The models are valid only as they were compared
 
 Every arc carries the difference to flat timing of the routed block that ``make views``
 measured, with the SDC's drivers (``sg13g2_buf_4``) and with ideal port edges, the larger of the
-two, plus the guard below. The chip's slack on the block's ports is therefore the flat slack
-less the guard and less the remaining differences, at 20 fF on the outputs.
+two, plus the guard below. Where the driver makes an input's difference larger, its setup or
+hold constraint is instead a table on the pin's slew, with the ideal edge's difference at 0 ns
+and the driver's at the slew that the driver gives on the pin's capacitance. The chip's slack
+on the block's ports is therefore the flat slack less the guard and less the remaining
+differences, at 20 fF on the outputs.
 
 .. list-table:: Guard by port group
    :header-rows: 1
@@ -953,8 +956,9 @@ less the guard and less the remaining differences, at 20 fF on the outputs.
      - 0.008
 
 No arc is optimistic, and every arc is pessimistic by at least the guard. The largest
-differences arise where the two port drives part most, which the model cannot follow because
-its constraints have no slew index. The output tables keep the slope of a lumped load, so at
+differences remain on the outputs, whose clock-to-output has no index for the port's drive.
+Between the two slews of an input table the constraint is interpolated, and beyond the
+driver's slew it is extrapolated. The output tables keep the slope of a lumped load, so at
 loads other than 20 fF the clock-to-output can differ from flat timing by more than this
 table shows. For sign-off the chip should still time the block's netlist with its SPEF and
 ``upa_func.sdc`` or ``upa_shift.sdc``.
