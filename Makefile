@@ -41,7 +41,8 @@ RELEASE_VARIANT = base_eco
 SIGNOFF_VARIANT ?= kitlib
 KITLIB_CONFIG := signoff/upa_kitlib.toml
 KIT_STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run; the command refuses --release with
+# it, so a release is judged in a run of its own once the record is committed
 SIGNOFF_ARGS ?=
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/upa/$(SIGNOFF_VARIANT)
 
@@ -84,8 +85,10 @@ EXTRA_DRC_RESULTS ?= $(SIGNOFF_RESULTS)
 .PHONY: extra-drc
 extra-drc:
 	mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/upa_extra_rules.toml
-	grep -qx 'extra_rules = true' build/signoff/upa_extra_rules.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/upa_design.toml > build/signoff/upa_design_extra_rules.toml
+	grep -qx 'extra_rules = true' build/signoff/upa_design_extra_rules.toml
+	sed 's#"signoff/upa_design.toml"#"build/signoff/upa_design_extra_rules.toml"#' $(CONFIG) > build/signoff/upa_extra_rules.toml
+	grep -q '"build/signoff/upa_design_extra_rules.toml"' build/signoff/upa_extra_rules.toml
 	$(SIGNOFF) run build/signoff/upa_extra_rules.toml --only drc -D results=$(EXTRA_DRC_RESULTS) \
 	  --out build/signoff/extra_drc
 
