@@ -57,6 +57,13 @@ to = ["u_ahb.ahb_hreadyout", "u_ahb.ahb_hresp", "u_ahb.posted_pending", "u_ahb.r
 modes = ["func"]
 reason = "the slave's own registers take hresetn directly. Its release is timed against hclk with the AHB-Lite budget (recovery and removal), and only its assertion is asynchronous."
 
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.link_settle"]
+modes = ["func"]
+reason = "the slave ignores the link for two hclk cycles after hresetn release, counted by a two-flop shift register that hresetn clears and that shifts in a 1"
+
 # synchronizers
 [[crossing]]
 scheme = "synchroniser"
