@@ -213,10 +213,8 @@ it, through registers that the check could not pair. The group alone on the synt
 ``[[inserted]]`` scan ports, which that netlist lacks) gives the same failure on the mended RTL
 (4,704 registers, the same unpaired names) and passes on the RTL of 90610ed, before the mend
 (7 of 7 items, 13 of 29,192 points on random cycles), with the same sign-off command. So the
-mend is what the check cannot follow. The unpaired registers are ones that synthesis merges
-(the top bits of a Gray and a binary pointer, duplicated rotation registers in ``u_stage5``); a
-likely cause is that these registers are no longer cleared by the reset port directly, which
-the check may need to pair merged registers, but that was not tested.
+mend is what the check cannot follow. The cause was then found by putting back one part of the
+mend at a time (section The rtl group's cause below).
 
 The own checks on that database passed under both revisions: latency 2,088 slots, four-state,
 scan shift (10 chains, 8,897 flops), floorplan (60.0% of the core), and
@@ -268,13 +266,228 @@ over 64 fF where the sign-off reads 64.15 fF; the difference between the two was
 The third round does not mend this pin, and its sign-off had not ended at the time of this
 record.
 
+
+The rtl group's cause
+---------------------
+
+The rtl group alone, on the synthesized netlist of ``make synth`` in scratch checkouts, with one
+part of the mend taken back at a time (each about 4 minutes of synthesis and check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - rtl group
+   * - mended (046796f)
+     - FAIL, 4,704 registers, the same unpaired names as on the layout
+   * - mended, ``upa_reset_sync`` of 90610ed
+     - FAIL, the same
+   * - mended, ``upa_async_fifo`` of 90610ed
+     - PASS, 7 of 7
+   * - mended, the binary write pointer a register again beside the Gray one
+     - PASS, 7 of 7 (12 of 29,207 points on random cycles)
+   * - ``design.json`` with ``rst_n`` as a synchronous reset
+     - FAIL, the same
+
+So the reset synchronizers were never the cause. The mended FIFO decoded its write pointer from
+the Gray pointer instead of keeping it in a register, and with that the check could not pair the
+registers that synthesis merges, anywhere in the design. 00767b5 keeps the register; the storage
+is still written at it on every edge with room, and a push only advances both pointers.
+
+The capacitance that the flow missed
+------------------------------------
+
+On the views' extraction of the abf7afc restart, OpenSTA's net report gives the SRAM output's
+net as ``Total capacitance: 0.063-0.064`` (pins 0.005 to 0.006 pF), and the net's largest
+capacitance is 64.15 fF, the sign-off's figure. The flow's ``report_check_types
+-max_capacitance -violators`` does not list the pin, and a pin limit set 2 fF lower showed as
+violated only in the report's ``-verbose`` form. 0d97a39 therefore checks every SRAM output in
+the kit-library ECO against its Liberty limit (64 fF on every SRAM of the kit) on the net's
+largest capacitance, less 1%. On the abf7afc restart that flags this pin alone; the next SRAM
+output stands at 60.3 fF.
+
+The views' bound
+----------------
+
+The views' input constraints were scalars, so one value served both port drives, the larger
+difference of the two. On ``scan_in_9`` the raw model was 0.118 ns optimistic with no driver and
+0.268 ns with the constraints' ``sg13g2_buf_4``, so the ideal edge was left 0.155 ns
+pessimistic. 7c6f319 writes such a constraint as a table on the pin's slew, with the ideal
+edge's difference at 0 ns and the driver's at the slew the driver gives on the pin (0.661 ns rise
+on ``scan_in_9``'s 393 fF). ``make views-guard views-compare`` on the views of the abf7afc
+restart then passed (every arc within +0.010 to -0.100 ns, the largest pessimism 0.066 ns on
+``scan_in_9`` in shift mode with the driver).
+
+A short ``hresetn``
+-------------------
+
+After ``hresetn`` low at exactly two ``hclk`` edges, the slave leaves reset on the next edge, but
+the link's fabric side is cleared from a register after its synchronizer only on that same edge.
+So in the first cycle the slave still saw ``CORE_READY`` from before the reset, took a posted
+core write with OKAY and pushed it into a FIFO that was being cleared. The bench run
+``short_fabric_reset`` (2cb51a4) gives five such resets, each followed in the first cycle by a
+posted ``THRESHOLD`` write, a seed, a ``LINK`` read, a ``PREFIX`` read or an ``IRQ_ENABLE``
+write. On the RTL before the mend::
+
+    BENCH FAIL 3083 ns, short_fabric_reset line 35: 0114: OKAY response, ERROR expected
+    BENCH FAIL 3603 ns, short_fabric_reset line 44: 0294: OKAY response, ERROR expected
+    BENCH FAIL 4143 ns, short_fabric_reset line 53: 000c: read 00000001, expected 00000000 under mask 00000001
+
+a2459c5 has the slave take ``CORE_READY`` as 0, and ignore the frame-done and page-live events,
+for two ``hclk`` cycles after the release, from a two-flop shift register that ``hresetn``
+clears. The request FIFO's fill and the response are only looked at for an access that was not
+refused, so they are covered too. With it every bench run passes, and coverage and mutants pass
+(CI on 0d97a39: bench 15 of 15, mutants 2 of 2).
+
+A stop in global routing
+------------------------
+
+The first clean run of the commits above (7c6f319, from 06:01 UTC) stopped at 06:33 in the
+global-route step's balance repair::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (17, 197) usage=65535 limit=2800
+
+The balance repair ran inside a ``global_route -start_incremental`` of the hook, while
+``repair_timing`` on global-route parasitics keeps its own incremental routing, so changes were
+counted twice until a usage fell below zero. a74bdd3 runs the repair outside such a session, as
+the stock step does, and keeps one only around the legalisation after it. A check on the
+``4_cts`` database of that run: after ``remove_buffers`` outside a session, the guides of each
+merged net covered all of its pins.
+
+The clean run of 6c63b5a
+------------------------
+
+``make signoff SIGNOFF_ARGS="--record --release"`` of 6c63b5a on a clean checkout, 8 threads,
+started 07:11 UTC. The flow's scripts are those of a74bdd3; 6c63b5a only adds text to the
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - note
+   * - synthesis
+     - 07:12
+     - 74,645 cells
+   * - clock tree
+     - 07:26
+     -
+   * - global route and balance repair
+     - 07:39
+     - no overflow, worst slack +0.009 ns, stage balance spread 0.354 ns
+   * - detailed route, final report
+     - 08:10
+     - 0 violations
+   * - base ECO, two rounds
+     - 08:43
+     - round 1 before repair -0.10 ns setup and -0.03 ns hold on the extraction
+   * - kit-library ECO, three rounds
+     - 09:16
+     - 12 cells added, 4 resized, none moved, 96 nets rerouted
+   * - own checks and views of both revisions
+     - 09:51
+     - every one passed
+
+The kit-library ECO's new SRAM check found one output over its limit before repair, and the
+third round found none::
+
+    eco_kitlib: strong buffer on u_fft/u_stage4/gen_delay.read_data\[32\]
+    eco_kitlib round 1: 12 cells added (sg13g2_dlygate4sd3_1 11 sg13g2_buf_8 1), 1 resized, 25 nets to route again (13 of them unrouted by this stage)
+    eco_kitlib round 3: 0 strong buffers on nets over the electrical limits
+
+The command refused the make target's sign-off arguments at once, under both configurations::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the two sign-off runs were started by hand at 09:17 with the make target's own command and
+``--record`` (``signoff run signoff/upa.toml --record``, the same for ``upa_kitlib.toml``), on
+the same database, while the make target went on with the own checks and the views. Both passed
+every group but one::
+
+    SIGNOFF FAIL upa (not signed off): 28 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL upa_kitlib (not signed off): 29 passed; failed: crossings; not applicable: rebuilt, levels, faults, record
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_ahb.link_settle[1] (hclk)
+
+The slave's new settle register takes ``hresetn`` as its clear, like the slave's other registers,
+and the configuration did not list it. d9e0f7a lists it as a reset chain, which the check
+verifies (``--only crossings`` on the same database: 14 of 14 items). rtl passed under both (7
+of 7 items), and so did electrical (19 of 19; the worst capacitance is a FIFO driver at 295.5
+fF against 300 under 0.1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0.1.3
+     - 0.1.4
+   * - setup slack, slow corner
+     - +0.135 ns
+     - +0.102 ns
+   * - hold slack, fast corner
+     - +0.069 ns
+     - +0.051 ns
+   * - clock pin slew, worst
+     - 97.0 ps
+     - 100.2 ps
+   * - ``clk`` insertion delay and skew (``make check-clock``)
+     - 1.962 and 0.447 ns
+     - 1.984 and 0.487 ns
+   * - stage balance spread (``make check-balance``)
+     - 0.450 ns
+     - 0.438 ns
+   * - views against flat timing, largest pessimism
+     - 0.057 ns
+     - 0.055 ns
+   * - power
+     - 153.7 mW
+     - 156.1 mW
+   * - IR drop
+     - 0.11%, 1.35 mV
+     - 0.11%, 1.38 mV
+
+The other own checks: latency 2,088 slots for every symbol, four-state pass, scan shift of 10
+chains and 8,901 flops, floorplan 60.0% of the core. ``make stage-digests``::
+
+    74fe58887a02ef2f44fe08c91c14a21c  2_floorplan.def
+    39accaba22108cb6c135220ccb32c157  3_3_place_gp.def
+    4b82aa19250be8b23b0f1ad0b90b2436  3_4_place_resized.def
+    1f8c139821411c5a4df8c68c635a5df2  3_5_place_dp.def
+    f94dbb6b7c65a309e865387fa856badc  4_cts.def
+    e21fe7c6e206dbc734b98d267ebadf99  5_1_grt.def
+    a2071dbb82f7a7c9496dbbee84ebf228  5_2_route.def
+    9468981d99738d3740b496c14bf9e801  base_eco/6_final.def
+    958b0adf5b6d457ccda75e1c54077545  kitlib/6_final.def
+
+The figures were committed in 0875341 (``runs/signoff.csv``).
+
+Release 1.2
+-----------
+
+``signoff run signoff/upa.toml --release`` and ``signoff run signoff/upa_kitlib.toml
+--release``, each with its own ``--out``, from commit 0875341 (the record of the run committed
+and the crossing listed) on the kit-library ECO's database of the clean run, 09:51 to 10:19
+UTC::
+
+    SIGNOFF PASS upa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS upa_kitlib: 31 passed; not applicable: rebuilt, levels, faults
+
+The record passed under both, against the figures of 0875341. ``make extra-drc`` (the kit's
+extra rules, which the command leaves out of a release of over 10,000 cells) on the same GDS,
+from commit 95012a4, whose target switches the rules on where the setting now stands, 09:19 to
+10:02 UTC::
+
+    PASS  drc          3 of 3 items passed, 2606 s
+    deck pass ran 862 KLayout rules
+
+The density rules were not run, since the block carries no metal fill. That database is release
+1.2. The hand-off views of both revisions were built from it in the make target (``make views
+views-compare``, every arc within +0.010 to -0.100 ns), and the integration notes give its
+figures.
+
 Not done
 --------
 
-Release 1.2 was not made. No clean ``make signoff`` of one commit has passed; the clean runs of
-7bee808 and 8491216 were stopped (the first after its kit-library ECO, the second in its first
-hour), ``--release`` and ``make extra-drc`` did not run, and ``runs/signoff.csv`` still holds
-the figures of the earlier kit ECO run. Open on the mended RTL: the rtl group under both
-configurations, the electrical group under 0.1.4 on the SRAM output, and the
-views' ``scan_in_9`` arc at 155 ps pessimistic against 100 ps. The README's results table and
-the integration notes' figures remain those of the earlier database.
+The make target's own sign-off runs did not run (the command refused ``--record`` beside
+``--release``), so SIGNOFF PASS comes from the release runs above, not from inside ``make
+signoff``. The chip-strap supply feed (``make supply-feed``) was not run on this database.

@@ -584,3 +584,33 @@ Runs
      - 0 (DRC deck)
      - 1,525,313
      - release_1_2.rst
+   * - reset mends, first clean run (stopped in global routing, GRT-0229)
+     - 7c6f319
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - release_1_2.rst
+   * - reset mends, clean run
+     - 6c63b5a
+     - GDS; crossings failed under both (one register unlisted), every other group and every own check passed
+     - +0.135 (0.1.3), +0.102 (0.1.4), func, slow
+     - 0.00
+     - +0.069 (0.1.3), +0.051 (0.1.4)
+     - 0
+     - 0 (DRC deck)
+     - 1,532,812
+     - release_1_2.rst
+   * - release 1.2, the same database
+     - 0875341
+     - GDS; SIGNOFF PASS under both with --release (30 and 31 groups), extra DRC rules pass
+     - +0.135 (0.1.3), +0.102 (0.1.4), func, slow
+     - 0.00
+     - +0.069 (0.1.3), +0.051 (0.1.4)
+     - 0
+     - 0 (DRC deck)
+     - 1,532,812
+     - release_1_2.rst
