@@ -8,11 +8,10 @@ signal pins are on Metal2 and Metal3 at three of its edges, and it is supplied t
 TopMetal1 straps. The ports and registers are described in the interface description
 (Kakinada-UPA interface).
 
-The figures below are from the routed database of the run record Clean run of 63d3d19 (the
-release 1.0 and 1.1 database), unless stated otherwise. The figures by standard-cell Liberty
-revision are from the kit-library ECO's database (run record ECO for the kit's standard-cell
-Liberty). Figures that rest on the Liberty models or on the typical corner alone are marked as
-estimates.
+The figures below are from the kit-library ECO's database (variant ``kitlib``) of the clean run
+of 6c63b5a (run record Reset mend and release 1.2), unless stated otherwise. Where a figure
+depends on the standard-cell Liberty revision, the revision is named. Figures that rest on the
+Liberty models or on the typical corner alone are marked as estimates.
 
 Hand-off
 --------
@@ -53,9 +52,9 @@ once more and fails if any arc is more than 0.010 ns optimistic or 0.100 ns pess
 flat timing. The folder ``compare/`` holds the raw models and the timing behind both steps.
 
 The GDS passes the kit's main DRC rules in every sign-off run, and the kit's extra rules
-(maximum rule set, latch-up, slot and fill rules, 862 rules in all) were run once on the GDS of
-release 1.0 with no marker (run record The kit's extra DRC rules on the released GDS). The
-density rules were not run, since the block carries no metal fill.
+(maximum rule set, latch-up, slot and fill rules, 862 rules in all) pass on the GDS of release
+1.2 (``make extra-drc``, run record Reset mend and release 1.2). The density rules were not
+run, since the block carries no metal fill.
 
 Outline and pins
 ----------------
@@ -109,91 +108,91 @@ Outline 1510.56 x 2391.48 um, origin at (0.00, 0.00).
      - ``smp_i[11:0]``
      - input
      - 12
-     - 2155.86 to 2233.14
+     - 2154.18 to 2233.14
    * - west
      - Metal3
      - ``smp_q[11:0]``
      - input
      - 12
-     - 2181.06 to 2232.30
-   * - north
-     - Metal2
-     - ``scan_in_3``
-     - input
-     - 1
-     - 22.56
-   * - north
-     - Metal2
-     - ``scan_out_2``
-     - output
-     - 1
-     - 36.00
+     - 2170.98 to 2228.10
    * - north
      - Metal2
      - ``scan_in_0``
      - input
      - 1
-     - 80.16
+     - 127.20
    * - north
      - Metal2
      - ``scan_out_5``
      - output
      - 1
-     - 206.88
+     - 128.16
    * - north
      - Metal2
      - ``scan_in_6``
      - input
      - 1
-     - 251.04
+     - 129.12
    * - north
      - Metal2
      - ``scan_in_1``
      - input
      - 1
-     - 300.96
+     - 278.88
    * - north
      - Metal2
      - ``scan_out_0``
      - output
      - 1
-     - 313.44
+     - 292.32
    * - north
      - Metal2
      - ``scan_in_5``
      - input
      - 1
-     - 531.36
+     - 348.00
    * - north
      - Metal2
      - ``scan_out_4``
      - output
      - 1
-     - 547.68
+     - 359.52
+   * - north
+     - Metal2
+     - ``scan_in_3``
+     - input
+     - 1
+     - 373.92
+   * - north
+     - Metal2
+     - ``scan_out_2``
+     - output
+     - 1
+     - 386.40
    * - north
      - Metal2
      - ``scan_in_4``
      - input
      - 1
-     - 616.80
+     - 403.68
    * - north
      - Metal2
      - ``scan_out_3``
      - output
      - 1
-     - 630.24
+     - 416.16
    * - north
      - Metal2
      - ``scan_in_8``
      - input
      - 1
-     - 658.08
+     - 600.48
    * - north
      - Metal2
      - ``scan_out_7``
      - output
      - 1
-     - 663.84
+     - 610.08
    * - north
      - Metal2
      - ``scan_en``
@@ -208,37 +207,37 @@ Outline 1510.56 x 2391.48 um, origin at (0.00, 0.00).
      - 698.40
    * - north
      - Metal2
-     - ``scan_out_8``
-     - output
+     - ``scan_in_7``
+     - input
      - 1
      - 699.36
    * - north
      - Metal2
-     - ``scan_in_7``
-     - input
+     - ``scan_out_6``
+     - output
      - 1
      - 700.32
-   * - north
-     - Metal2
-     - ``scan_in_2``
-     - input
-     - 1
-     - 701.28
    * - north
      - Metal2
      - ``scan_out_9``
      - output
      - 1
+     - 701.28
+   * - north
+     - Metal2
+     - ``scan_in_2``
+     - input
+     - 1
      - 702.24
    * - north
      - Metal2
-     - ``scan_out_1``
+     - ``scan_out_8``
      - output
      - 1
      - 703.20
    * - north
      - Metal2
-     - ``scan_out_6``
+     - ``scan_out_1``
      - output
      - 1
      - 704.16
@@ -379,19 +378,21 @@ The supply pins are the TopMetal1 straps of the block's grid, VDD and VSS altern
 ring at its pins. The straps run over the whole height of the block, from y = 6.18 to 2,386.56
 um, and the chip connects to them from TopMetal2 through TopVia2.
 
-The static IR drop of the sign-off is 0.09% of the supply (1.1 mV) at the typical corner's
-power of 153.5 mW on the bench workload, with each net fed over every TopMetal1 pin along its
-whole length. Fed only where horizontal TopMetal2 straps of the chip, 2.2 um wide, cross the
-block's straps, and with a contact of negligible resistance at each crossing, the drop stays
-within 3% of 1.2 V up to a chip strap pitch of 2,000 um at every offset of the chip's grid that
-was run (run record Supply feed from the chip's straps). With a single TopVia2 cut at each
-crossing the limit holds up to 1,600 um. These figures are the block's own drop, which adds to
-the drop in the chip's grid up to the crossings, so the chip must keep its pitch well below
-these values to leave itself a share of the limit. Chip straps parallel to the block's straps
-feed it only where they lie over a strap of the same net, so they must be placed on the
-block's strap positions (VDD at x = 70.56 + 50.4 k um, VSS 25.2 um to the west of each).
+The static IR drop of the sign-off is 0.11% of the supply (1.35 mV under revision 0.1.3, 1.38 mV
+under 0.1.4) at the typical corner's power of 153.7 and 156.1 mW on the bench workload, with
+each net fed over every TopMetal1 pin along its whole length. The feed from the chip's straps
+was analysed on the release 1.0 and 1.1 database (run record Supply feed from the chip's
+straps), whose TopMetal1 straps are those above. Fed there only where horizontal TopMetal2
+straps of the chip, 2.2 um wide, cross the block's straps, and with a contact of negligible
+resistance at each crossing, the drop stays within 3% of 1.2 V up to a chip strap pitch of 2,000
+um at every offset of the chip's grid that was run. With a single TopVia2 cut at each crossing
+the limit holds up to 1,600 um. These figures are the block's own drop, which adds to the drop
+in the chip's grid up to the crossings, so the chip must keep its pitch well below these values
+to leave itself a share of the limit. Chip straps parallel to the block's straps feed it only
+where they lie over a strap of the same net, so they must be placed on the block's strap
+positions (VDD at x = 70.56 + 50.4 k um, VSS 25.2 um to the west of each).
 
-.. list-table:: Worst static drop with only the chip's crossings as the feed, at the worst offset run
+.. list-table:: Worst static drop with only the chip's crossings as the feed, at the worst offset run, release 1.0 and 1.1 database
    :header-rows: 1
 
    * - chip strap pitch (um)
@@ -455,9 +456,10 @@ Clocks
 ------
 
 ``clk`` enters near the middle of the west edge, ``hclk`` among the AHB-Lite pins on the south
-edge. The table gives the arrival of the rising edge at the sinks, which are every
-register clock pin and, on ``clk``, the ten SRAM clock pins, in functional mode with the
-derates of the constraints (0.95 early, 1.05 late). Earliest is the earliest early arrival,
+edge. The table gives the arrival of the rising edge at the sinks under each standard-cell
+Liberty revision (Views and corners), in functional mode with the derates of the constraints
+(0.95 early, 1.05 late). The sinks are the 8,740 register clock pins and the ten SRAM clock pins
+on ``clk`` and the 161 register clock pins on ``hclk``. Earliest is the earliest early arrival,
 latest the latest late arrival, and the mean is taken over each sink's midpoint between early
 and late. The clock ports are driven as in the constraints (``sg13g2_buf_4``). The SRAM pins are
 timed with the kit's Liberty views RM_IHPSG13_1P_256x64_c2_bm_bist, 1P_512x64, 1P_64x64,
@@ -468,51 +470,83 @@ timed with the kit's Liberty views RM_IHPSG13_1P_256x64_c2_bm_bist, 1P_512x64, 1
 
    * - clock
      - corner
-     - sinks
+     - revision
      - earliest
      - mean
      - latest
      - skew
    * - ``clk``
      - slow
-     - 8,746
-     - 1.645
-     - 1.818
-     - 2.017
-     - 0.373
+     - 0.1.3
+     - 1.556
+     - 1.799
+     - 2.008
+     - 0.453
+   * - ``clk``
+     - slow
+     - 0.1.4
+     - 1.537
+     - 1.798
+     - 2.030
+     - 0.492
    * - ``clk``
      - fast
-     - 8,746
-     - 0.708
-     - 0.792
-     - 0.904
-     - 0.196
+     - 0.1.3
+     - 0.692
+     - 0.786
+     - 0.887
+     - 0.194
+   * - ``clk``
+     - fast
+     - 0.1.4
+     - 0.680
+     - 0.786
+     - 0.902
+     - 0.222
    * - ``hclk``
      - slow
-     - 158
-     - 0.956
-     - 1.092
-     - 1.354
-     - 0.398
+     - 0.1.3
+     - 1.007
+     - 1.096
+     - 1.345
+     - 0.339
+   * - ``hclk``
+     - slow
+     - 0.1.4
+     - 0.999
+     - 1.095
+     - 1.353
+     - 0.354
    * - ``hclk``
      - fast
-     - 158
-     - 0.408
-     - 0.484
-     - 0.613
-     - 0.205
+     - 0.1.3
+     - 0.433
+     - 0.489
+     - 0.615
+     - 0.182
+   * - ``hclk``
+     - fast
+     - 0.1.4
+     - 0.427
+     - 0.488
+     - 0.620
+     - 0.193
 
-The ten SRAM clock pins lie inside the register spread (1.668 to 1.988 ns at the slow corner).
-Without a driving cell at the port, as in the Liberty models, every arrival is earlier by
-about 0.1 ns on ``clk`` and 0.29 ns on ``hclk`` at the slow corner (mean 1.720 and 0.806 ns),
-and by 0.04 ns and 0.08 ns at the fast corner. The models carry the insertion delay as
+The means under the two revisions are within 1 ps of each other, and under 0.1.4 the arrivals
+spread by up to 39 ps more. The ten SRAM clock pins lie inside the register spread (1.615 to
+1.974 ns at the slow corner under 0.1.3, 1.591 to 1.993 ns under 0.1.4). Without a driving cell
+at the port, as in the Liberty models, every arrival is earlier by about 0.1 ns on ``clk`` and
+0.3 ns on ``hclk`` at the slow corner (mean 1.700 and 0.796 ns under 0.1.3), and by 0.04 ns and
+0.08 ns at the fast corner, under either revision. The models carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on their clock pins, taken without the
-derates: 1.633 and 1.823 ns on ``clk`` and 0.720 and 1.004 ns on ``hclk`` at the slow corner,
-0.709 and 0.825 ns and 0.349 and 0.504 ns at the fast corner (estimates).
+derates. In the 0.1.3 set these are 1.538 and 1.813 ns on ``clk`` and 0.760 and 0.982 ns on
+``hclk`` at the slow corner, and 0.692 and 0.808 ns and 0.372 and 0.502 ns at the fast corner.
+In the 0.1.4 set they are 1.521 and 1.831 ns and 0.752 and 0.988 ns at the slow corner, and
+0.681 and 0.821 ns and 0.367 and 0.507 ns at the fast corner (estimates).
 
 The port budgets count from the mean arrival. The registers of the channelizer and the timing
 block that launch ``smp_*`` and ``stb_*`` must therefore be clocked at the block's mean
-``clk`` arrival, 1.82 ns after the edge at the block's pin at the slow corner and 0.79 ns at the
+``clk`` arrival, 1.80 ns after the edge at the block's pin at the slow corner and 0.79 ns at the
 fast corner, and the AHB-Lite fabric at the mean ``hclk`` arrival. An offset between the chip's
 clock at those registers and the block's mean arrival comes off the budgets below.
 
@@ -613,10 +647,10 @@ and no chain mixes the two clocks.
      - flops each
    * - 0 to 8
      - ``clk``
-     - 970 or 971 (8,736 flops in all)
+     - 971 or 972 (8,740 flops in all)
    * - 9
      - ``hclk``
-     - 158
+     - 161
 
 For shift, ``test_mode`` and ``scan_en`` are held high and both clock ports carry the 25 MHz
 shift clock. ``scan_en`` selects the scan inputs of the flops and enables every clock gate.
@@ -680,9 +714,9 @@ The block is timed with either standard-cell Liberty revision: the flow's copy
 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3) or the kit's ``libs.ref`` (revision
 0.1.4), whose capacitance ranges make the timer take the upper bound of each input pin's
 capacitance on late paths and the lower bound on early ones. The database of the kit-library
-ECO (``make eco-kitlib``, run record ECO for the kit's standard-cell Liberty) passes the
-sign-off under both, and ``make views`` builds a model set for each. The chip reads the set
-that matches the Liberty it times its own cells with:
+ECO (``make eco-kitlib``) passes the sign-off under both, ``--release`` included, and ``make
+views`` builds a model set for each. The chip reads the set that matches the Liberty it times
+its own cells with:
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +731,6 @@ that matches the Liberty it times its own cells with:
      - ``build/flow/views_kitlib``
      - ``make views views-compare FLOW_VARIANT=kitlib UPA_STDCELL_LIB_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib VIEWS_DIR=build/flow/views_kitlib``
 
-The released database of release 1.1 has no model set for revision 0.1.4, and under it misses
-setup by 0.008 ns (run record Standard-cell Liberty revision).
-
 .. list-table:: Worst slack (ns) of the kit-library ECO's database by standard-cell Liberty revision, from the sign-off
    :header-rows: 1
 
@@ -711,123 +742,51 @@ setup by 0.008 ns (run record Standard-cell Liberty revision).
    * - functional
      - slow
      - setup
-     - +0.137
-     - +0.104
+     - +0.135
+     - +0.102
    * - functional
      - slow
      - hold
-     - +0.190
-     - +0.163
+     - +0.183
+     - +0.162
    * - functional
      - typical
      - hold
-     - +0.110
-     - +0.090
+     - +0.111
+     - +0.096
    * - functional
      - fast
      - setup
-     - +3.648
-     - +3.618
+     - +3.544
+     - +3.517
    * - functional
      - fast
      - hold
-     - +0.070
+     - +0.069
      - +0.051
    * - scan shift
      - slow
      - setup
-     - +0.980
-     - +0.946
+     - +2.024
+     - +1.998
    * - scan shift
      - slow
      - hold
-     - +0.324
-     - +0.280
+     - +0.330
+     - +0.285
    * - scan shift
      - fast
      - setup
-     - +5.373
-     - +5.315
+     - +5.470
+     - +5.389
    * - scan shift
      - fast
      - hold
-     - +0.089
+     - +0.094
      - +0.066
 
-The measured clock arrival at the sinks of the kit-library ECO's database (``insertion_delay.txt``
-of each model set, clock ports driven as in the constraints, derates 0.95 and 1.05) is the same
-in the mean under both revisions, and spreads by up to 44 ps more under 0.1.4:
-
-.. list-table:: Clock arrival (ns) of the kit-library ECO's database
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - revision
-     - earliest
-     - mean
-     - latest
-     - skew
-   * - ``clk``
-     - slow
-     - 0.1.3
-     - 1.641
-     - 1.814
-     - 2.019
-     - 0.378
-   * - ``clk``
-     - slow
-     - 0.1.4
-     - 1.619
-     - 1.813
-     - 2.041
-     - 0.422
-   * - ``clk``
-     - fast
-     - 0.1.3
-     - 0.706
-     - 0.791
-     - 0.902
-     - 0.196
-   * - ``clk``
-     - fast
-     - 0.1.4
-     - 0.692
-     - 0.790
-     - 0.917
-     - 0.225
-   * - ``hclk``
-     - slow
-     - 0.1.3
-     - 0.957
-     - 1.096
-     - 1.361
-     - 0.404
-   * - ``hclk``
-     - slow
-     - 0.1.4
-     - 0.949
-     - 1.096
-     - 1.370
-     - 0.421
-   * - ``hclk``
-     - fast
-     - 0.1.3
-     - 0.409
-     - 0.486
-     - 0.616
-     - 0.208
-   * - ``hclk``
-     - fast
-     - 0.1.4
-     - 0.403
-     - 0.486
-     - 0.623
-     - 0.221
-
-The port budgets count from these means, which differ from those of release 1.1 by less than
-5 ps. Without a driving cell at the clock ports every arrival is earlier by about 0.1 ns on
-``clk`` and 0.29 ns on ``hclk`` at the slow corner under either revision.
+The clock arrival at the sinks under each revision, from the ``insertion_delay.txt`` of its model
+set, is given in Clocks.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -910,55 +869,56 @@ differences, at 20 fF on the outputs.
      - fast, func
      - fast, shift
    * - samples
-     - 0.034
-     - 0.034
+     - 0.026
+     - 0.026
      - 0.011
-     - 0.024
+     - 0.011
    * - strobes
-     - 0.023
-     - 0.023
-     - 0.006
-     - 0.006
+     - 0.012
+     - 0.012
+     - 0.009
+     - 0.009
    * - AHB-Lite inputs
-     - 0.040
-     - 0.061
-     - 0.019
-     - 0.080
+     - 0.029
+     - 0.029
+     - 0.020
+     - 0.020
    * - AHB-Lite outputs
-     - 0.044
-     - 0.044
-     - 0.015
-     - 0.015
+     - 0.037
+     - 0.037
+     - 0.018
+     - 0.018
    * - ``irq``
-     - 0.044
-     - 0.044
-     - 0.015
-     - 0.015
+     - 0.037
+     - 0.037
+     - 0.018
+     - 0.018
    * - scan inputs
-     - 0.098
-     - 0.099
-     - 0.041
-     - 0.041
+     - 0.057
+     - 0.057
+     - 0.023
+     - 0.023
    * - scan outputs
-     - 0.044
-     - 0.044
-     - 0.015
-     - 0.015
+     - 0.036
+     - 0.037
+     - 0.018
+     - 0.018
    * - ``rst_n``
-     - 0.072
-     - 0.071
-     - 0.008
-     - 0.008
+     - 0.005
+     - 0.005
+     - 0.007
+     - 0.007
    * - ``hresetn``
-     - 0.042
-     - 0.042
-     - 0.008
-     - 0.008
+     - 0.029
+     - 0.005
+     - 0.016
+     - 0.007
 
-No arc is optimistic, and every arc is pessimistic by at least the guard. The largest
-differences remain on the outputs, whose clock-to-output has no index for the port's drive.
-Between the two slews of an input table the constraint is interpolated, and beyond the
-driver's slew it is extrapolated. The output tables keep the slope of a lumped load, so at
-loads other than 20 fF the clock-to-output can differ from flat timing by more than this
+The table is of the 0.1.3 set (``build/flow/views``), and the figures of the 0.1.4 set differ
+from it by at most 0.004 ns. No arc of either set is optimistic, and every arc is pessimistic by
+at least the guard. In every corner and mode the largest difference is on ``scan_in_9`` with the
+port's driver. Between the two slews of an input table the constraint is interpolated, and
+beyond the driver's slew it is extrapolated. The output tables keep the slope of a lumped load,
+so at loads other than 20 fF the clock-to-output can differ from flat timing by more than this
 table shows. For sign-off the chip should still time the block's netlist with its SPEF and
 ``upa_func.sdc`` or ``upa_shift.sdc``.
